@@ -86,18 +86,20 @@ OWN_CHECKS_final := scan-flush-final reset-x-final flat-timing-final check-targe
 build-dar_lane: lane-route lane-abstract
 build-dar_desc: desc-route desc-abstract
 build-dar_top: top-route build-dar_lane build-dar_desc
-build-dar_lane_final:
+build-dar_lane_final: $(INSERTION_STAMP)
 	$(MAKE) --no-print-directory REV=final lane-route lane-abstract
 build-dar_top_final: build-dar_top build-dar_lane_final
 	$(MAKE) --no-print-directory REV=final top-final-dropin
 
-# The top's levels check reads the partitions' reports, so they run first
+# The top's levels check reads the partitions' reports, so they run first. SIGNOFF_FLAGS takes --release and
+# --record for a release run.
+SIGNOFF_FLAGS ?=
 signoff-dar_top: signoff-dar_lane signoff-dar_desc
-signoff-dar_top_final: signoff-dar_top signoff-dar_lane_final
+signoff-dar_top_final: signoff-dar_desc signoff-dar_lane_final
 $(addprefix signoff-,$(CONFIGS)): signoff-%: build-%
 	@mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_$*) > build/signoff/$*.log 2>&1; \
-		echo $$? > build/signoff/$*.status
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*) \
+		> build/signoff/$*.log 2>&1; echo $$? > build/signoff/$*.status
 	@tail -n 40 build/signoff/$*.log
 
 # Own checks of the final revision
@@ -108,11 +110,17 @@ flat-timing-final:
 check-targets-final:
 	$(MAKE) --no-print-directory TARGETS_REVISION=final TARGETS_OUT=build/targets/final check-targets
 
-signoff: signoff-dar_top_final
+# Run the own checks one after another beside the top's sign-off runs
+# Each check is a make of its own, and two of them at once would rewrite the same stage stamps.
+.PHONY: own-checks
+own-checks: build-dar_top_final
+	@mkdir -p build/signoff
 	@for check in $(OWN_CHECKS) $(OWN_CHECKS_final); do \
 		$(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; \
 		echo $$? > build/signoff/$$check.status; \
 	done
+
+signoff: signoff-dar_top signoff-dar_top_final own-checks
 	@failed=0; \
 	for item in $(CONFIGS) $(OWN_CHECKS) $(OWN_CHECKS_final); do \
 		status=$$(cat build/signoff/$$item.status 2>/dev/null || echo missing); \

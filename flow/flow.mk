@@ -29,14 +29,14 @@ FORCE:
 
 # Settings of the stages after placement, given on the command line so that the placed stages keep their
 # fingerprints. Slack margins are in ps.
-# Slew and capacitance are repaired 10% inside the limits, because routed wires came out up to 4% over the
-# global route's estimate.
-REPAIR_SETTINGS = SETUP_SLACK_MARGIN=5 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=10 CAP_MARGIN=10
+# Slew is repaired 20% and capacitance 10% inside the limits. At a 10% slew margin, two routed pins came out 2 and
+# 3% over the limit, 13 to 15% above the global route's estimate.
+REPAIR_SETTINGS = SETUP_SLACK_MARGIN=5 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10
 CTS_TCL = $(addprefix $(FLOW_DIR)/tcl/,cts_prepare.tcl cts_repair.tcl cts_leaves.tcl clock_tools.tcl \
 	cts_root_delay.tcl cts_trunk.tcl port_scan.tcl report_stage.tcl)
 CTS_SETTINGS = $(REPAIR_SETTINGS) SKIP_CTS_REPAIR_TIMING=1 CTS_BUF_LIST=BUFx12_ASAP7_75t_L \
 	CTS_DETACH='fakeram* clk' PRE_CTS_TCL=$(FLOW_DIR)/tcl/cts_prepare.tcl POST_CTS_TCL=$(FLOW_DIR)/tcl/cts_repair.tcl \
-	CTS_LEAF_REACH=30 CTS_ROOT_PORT=clk CTS_DELAY_CELL=BUFx4_ASAP7_75t_L
+	CTS_LEAF_REACH=30 CTS_LEAF_SINKS=32 CTS_ROOT_PORT=clk CTS_DELAY_CELL=BUFx4_ASAP7_75t_L
 
 # The cells' Liberty slew limit (ps), which the routed ECO keeps 5% inside
 ECO_MAX_SLEW_PS = 320

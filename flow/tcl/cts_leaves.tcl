@@ -111,3 +111,56 @@ dict for {root entries} $leaves {
   }
 }
 puts "cts: moved $moved registers to nearer leaves"
+
+# Split each leaf that drives more registers than CTS_LEAF_SINKS
+# The tree builder left one leaf of the final lane with 47 registers over 30 um, within the reach above, and its
+# routed wire gave 85 ps of clock slew at the typical corner. The half farther from the leaf buffer gets a buffer
+# of its own, fed by the same parent net, so that its depth stays.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [leaf_driver $net]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  lassign [[$driver getInst] getLocation] x y
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [is_register [$iterm getInst]]} {
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      lappend sinks [list $iterm [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink_x $sink_y]
+    }
+  }
+  if {[llength $sinks] <= $::env(CTS_LEAF_SINKS)} {
+    continue
+  }
+
+  # Move the farther half to a new leaf buffer at its centre
+  set far [lrange [lsort -real -index 1 $sinks] [expr {[llength $sinks] / 2}] end]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $far {
+    lassign $sink iterm distance sink_x sink_y
+    set sum_x [expr {$sum_x + $sink_x}]
+    set sum_y [expr {$sum_y + $sink_y}]
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set name "clkbuf_split_[incr split]_[string map {. _ / _ \\ {} [ _ ] _ $ _} [$net getName]]"
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+  set far_net [odb::dbNet_create $block ${name}_net]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $far_net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: split %s, moving %d of its %d registers to %s" [$net getName] [llength $far] \
+    [llength $sinks] $name]
+}
+puts "cts: split $split leaves"

@@ -114,6 +114,12 @@ source $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# Time hold from the scan inputs, which the top's func SDC leaves false
+# The shift mode holds them to the same minimum delay, and at the top the first stages sat 74 ps after the
+# reference register, 60 ps short of hold, with nothing left to repair them after this stage.
+unset_path_exceptions -from [get_ports -quiet {scan_in[*]}]
+set_false_path -setup -from [get_ports -quiet {scan_in[*]}]
+
 # Repair setup, then hold with its margin at every corner
 # Every SRAM input needs about 50 ps of hold, so the hold cells are freed and the buffer limit raised. Hold
 # repair keeps 40 ps of setup on each path it delays, because global route took 40 to 50 ps from paths that

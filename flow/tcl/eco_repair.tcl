@@ -56,6 +56,27 @@ report_worst_slack -min -digits 1
 # A swap keeps the cell's footprint and pins, so the routed wires stay as they are and only the GDS changes.
 # Hold is then only reported, because a hold cell would need new wires.
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -verbose
+
+# Put back each swapped cell's own function in the flavour that the resizer chose
+# The Vt swap takes any master of the same footprint. It turned HB4xp67 hold cells into BUFx4, which took about
+# 100 ps from the fill inputs' hold paths and failed hold at the fast corner.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set old [dict get $masters $name]
+  set new [$inst getMaster]
+  regsub {_[A-Z]+$} [$old getName] "" old_function
+  regsub {_[A-Z]+$} [$new getName] "" new_function
+  if {$old_function eq $new_function} {
+    continue
+  }
+  regexp {_([A-Z]+)$} [$new getName] -> flavour
+  set kept [[ord::get_db] findMaster ${old_function}_$flavour]
+  if {$kept eq "NULL"} {
+    set kept $old
+  }
+  replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [lindex [get_lib_cells */[$kept getName]] 0]
+  puts "eco: $name kept as [$kept getName], not [$new getName]"
+}
 puts "eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -66,7 +87,10 @@ set limit [expr {0.95 * $::env(ECO_MAX_SLEW_PS)}]
 set sped 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
       continue
     }
     set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
