@@ -57,7 +57,7 @@ $(INSERTION_STAMP): FORCE
 # Each partition pads its tree to its slow target. The top drives each partition's clock pin by a trunk of its
 # own and balances its registers against the partitions' targets.
 CTS_LEVEL_dar_lane = CTS_INSERTION_TARGET=$(firstword $(LANE_INSERTION))
-CTS_LEVEL_dar_desc = CTS_INSERTION_TARGET=$(firstword $(DESC_INSERTION))
+CTS_LEVEL_dar_desc = CTS_INSERTION_TARGET=$(firstword $(DESC_INSERTION)) CTS_INNER_SPAN=120
 CTS_LEVEL_dar_top = CTS_TRUNK_PINS='dar_* clk' CTS_TRUNK_CELL=BUFx16f_ASAP7_75t_L CTS_TRUNK_SPACING=80 \
 	CTS_PARTITION_INSERTION='dar_lane $(LANE_INSERTION) dar_desc $(DESC_INSERTION)'
 

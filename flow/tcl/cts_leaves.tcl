@@ -164,3 +164,68 @@ foreach net [$block getNets] {
     [llength $sinks] $name]
 }
 puts "cts: split $split leaves"
+
+# Split each inner clock net whose loads span more than CTS_INNER_SPAN microns, where a level sets it
+# In dar_desc one buffer drove 16 leaf buffers of a gated branch over 141 um. Its slow edge took 175 ps to the
+# leaves at the slow corner and clocked their port registers 55 ps after the mean.
+set inner 0
+if {[info exists ::env(CTS_INNER_SPAN)] && $::env(CTS_INNER_SPAN) > 0} {
+  set span_limit [expr {$::env(CTS_INNER_SPAN) * $dbu}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [leaf_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set loads {}
+    set xs [list $x]
+    set ys [list $y]
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set loads {}
+        break
+      }
+      lassign [$iterm getAvgXY] found load_x load_y
+      lappend loads [list $iterm [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y]
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 4 || $span <= $span_limit} {
+      continue
+    }
+
+    # Move the farther half of the buffers to a new buffer at their centre
+    set far [lrange [lsort -real -index 1 $loads] [expr {[llength $loads] / 2}] end]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $far {
+      set sum_x [expr {$sum_x + [lindex $load 2]}]
+      set sum_y [expr {$sum_y + [lindex $load 3]}]
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set name "clkbuf_inner_[incr inner]_[string map {. _ / _ \\ {} [ _ ] _ $ _} [$net getName]]"
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $far_net
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: split %s (%.1f um), moving %d of its %d buffers to %s" [$net getName] \
+      [expr {$span / double($dbu)}] [llength $far] [llength $loads] $name]
+  }
+}
+puts "cts: split $inner inner clock nets"
