@@ -189,6 +189,7 @@ $$($(1)_REP)/final_summary.txt: $$($(1)_RES)/6_final.gds $(FLOW_DIR)/tcl/report_
 		$(FLOW_DIR)/tcl/report_stage.tcl $(FLOW_DIR)/gds_image.py
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/report_final.tcl RUN_LOG_NAME_STEM=report_final \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc
+	mkdir -p $(BUILD_DIR)/images
 	$(PYTHON_EXE) $(FLOW_DIR)/gds_image.py $$($(1)_RES)/6_final.gds $(BUILD_DIR)/images/$(2)-$(3)-routed.png
 
 .PHONY: $(1)-route

@@ -133,6 +133,76 @@ for {set step 0} {$step < 300} {incr step} {
     $endpoint $slack]
 }
 puts "eco: $swapped cells swapped for setup"
+
+# Slow the data path of the worst hold misses by threshold voltage
+# A hold cell would need new wires, but a slower flavour of a cell on the path needs none. A swap is kept only
+# if setup through the cell stays at least the smaller of its old slack and 5 ps at the slow corner.
+proc slower_master {master} {
+  if {![regexp {^(.*)_(SL|L)$} [$master getName] -> function flavour]} {
+    return NULL
+  }
+  set next [dict get {SL L L R} $flavour]
+  return [[ord::get_db] findMaster ${function}_$next]
+}
+
+proc setup_slack {pin} {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay max -through $pin -corner slow] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set refused [dict create]
+set slowed 0
+for {set step 0} {$step < 300} {incr step} {
+  set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1]
+  if {![llength $ends] || [get_property [lindex $ends 0] slack] >= 2} {
+    break
+  }
+  set path [lindex $ends 0]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+
+  # Pick the cell on the path with the most setup slack that has a slower flavour
+  set best ""
+  set best_setup -1e6
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[dict exists $refused [$inst getName]] || [slower_master [$inst getMaster]] eq "NULL"} {
+      continue
+    }
+    set setup [setup_slack $pin]
+    if {$setup > $best_setup} {
+      set best [list $inst $pin]
+      set best_setup $setup
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco: nothing left to slow on the hold path to %s (%.1f ps)" $endpoint $slack]
+    break
+  }
+
+  # Swap it, and undo the swap if setup through it gets worse than allowed
+  lassign $best inst pin
+  set old [$inst getMaster]
+  swap_master $inst [slower_master $old]
+  set setup_after [setup_slack $pin]
+  if {$setup_after < min($best_setup, 5.0)} {
+    swap_master $inst $old
+    dict set refused [$inst getName] 1
+    puts [format "eco: %s kept as %s for setup (%.1f ps)" [$inst getName] [$old getName] $setup_after]
+    continue
+  }
+  incr slowed
+  puts [format "eco: %s to %s on the hold path to %s (%.1f ps)" [$inst getName] [[$inst getMaster] getName] \
+    $endpoint $slack]
+}
+puts "eco: $slowed cells swapped for hold"
 puts "eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
