@@ -76,9 +76,8 @@ proc hold_slack {pin} {
   return $worst
 }
 
-proc swap_master {inst master} {
-  replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] \
-    [lindex [get_lib_cells */[$master getName]] 0]
+proc swap_master {instance master} {
+  replace_cell $instance [lindex [get_lib_cells */[$master getName]] 0]
 }
 
 set refused [dict create]
@@ -120,10 +119,10 @@ for {set step 0} {$step < 300} {incr step} {
   lassign $best inst pin
   set old [$inst getMaster]
   set hold_before [hold_slack $pin]
-  swap_master $inst [faster_master $old]
+  swap_master [$pin instance] [faster_master $old]
   set hold_after [hold_slack $pin]
   if {$hold_after < min($hold_before, 5.0)} {
-    swap_master $inst $old
+    swap_master [$pin instance] $old
     dict set refused [$inst getName] 1
     puts [format "eco: %s kept as %s for hold (%.1f ps)" [$inst getName] [$old getName] $hold_after]
     continue
@@ -190,10 +189,10 @@ for {set step 0} {$step < 300} {incr step} {
   # Swap it, and undo the swap if setup through it gets worse than allowed
   lassign $best inst pin
   set old [$inst getMaster]
-  swap_master $inst [slower_master $old]
+  swap_master [$pin instance] [slower_master $old]
   set setup_after [setup_slack $pin]
   if {$setup_after < min($best_setup, 5.0)} {
-    swap_master $inst $old
+    swap_master [$pin instance] $old
     dict set refused [$inst getName] 1
     puts [format "eco: %s kept as %s for setup (%.1f ps)" [$inst getName] [$old getName] $setup_after]
     continue
