@@ -91,8 +91,8 @@ build-dar_lane_final: $(INSERTION_STAMP)
 build-dar_top_final: build-dar_top build-dar_lane_final
 	$(MAKE) --no-print-directory REV=final top-final-dropin
 
-# The top's levels check reads the partitions' reports, so they run first. SIGNOFF_FLAGS takes --release and
-# --record for a release run.
+# The top's levels check reads the partitions' reports, so they run first. SIGNOFF_FLAGS takes --record, or
+# --release for a release run once the record holds the run's figures (the two cannot be combined).
 SIGNOFF_FLAGS ?=
 signoff-dar_top: signoff-dar_lane signoff-dar_desc
 signoff-dar_top_final: signoff-dar_desc signoff-dar_lane_final

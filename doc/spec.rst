@@ -663,6 +663,19 @@ as a clock sink with a fixed insertion delay. The top's own registers are
 balanced to the registers inside the partitions, because every internal
 interface is budgeted from the mean clock arrival at the registers of each side.
 
+Partition trees
+^^^^^^^^^^^^^^^
+
+Inside a partition the tree builder's result is corrected by three rules
+(``flow/tcl/cts_leaves.tcl``). A register more than 30 µm from its leaf buffer
+moves to the nearest leaf of its gated branch, or gets a leaf buffer of its
+own. A leaf with more than 32 registers is split in two. In ``dar_desc``, an
+inner clock net whose buffers span more than 120 µm is split as well. Each new
+buffer is fed by the parent of the buffer that it relieves, so the branch keeps
+its depth. The rules hold the clock slew under 60 ps at TT and keep the port
+registers within the port skew bound, which long leaf and inner nets broke in
+earlier runs.
+
 Partition insertion delay
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 

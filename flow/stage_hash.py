@@ -32,12 +32,12 @@ PROJECT_STAGES = {
 # writes for each level (PLAN_TCL and the pin and macro files), so that an edit for one level reruns no other.
 OUTPUTS = {"GDS_FINAL_FILE", "GDS_MERGED_FILE", "ADDITIONAL_GDS", "FLOORPLAN_PY"}
 
-# Paths and bookkeeping that change nothing in the result
+# Paths, bookkeeping and sign-off settings that change nothing in the result
 IGNORED = {"WORK_HOME", "LOG_DIR", "REPORTS_DIR", "OBJECTS_DIR", "RESULTS_DIR", "ISSUE_VARIABLES",
            "ISSUE_VARIABLES_NAMES", "UNSET_VARIABLES_NAMES", "COMMAND_LINE_ARGS", "RESULTS_ODB", "RESULTS_DEF",
            "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V", "KLAYOUT_VERSION", "KLAYOUT_ENV_VAR_IN_PATH", "TIME_TEST",
            "TIME_CMD", "MAKEFILES", "MFLAGS", "GNUMAKEFLAGS", "OLDPWD", "SHLVL", "_", "TERM", "DISPLAY",
-           "PYTHONPATH", "TMPDIR", "USER", "LOGNAME", "LANG", "LC_ALL", "HOSTNAME"}
+           "PYTHONPATH", "TMPDIR", "USER", "LOGNAME", "LANG", "LC_ALL", "HOSTNAME", "SIGNOFF_FLAGS", "SIGNOFF_JOBS"}
 
 
 def read_vars(path):

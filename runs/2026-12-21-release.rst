@@ -1,0 +1,119 @@
+Clean-checkout run
+==================
+
+Each level was built from a clean clone into an empty build folder by
+``make -j3 signoff``, at 8 threads for the lanes and the top and 4 for
+``dar_desc``, with ``signoff run -j 4``. The sections below give the classes
+that were fixed first, each with the tool's lines, the cause, the fix and the
+figures of the trial that judged it. How the run went, and what it left
+unfinished, follows them.
+
+Vt swap on the routed database
+------------------------------
+
+The routed ECO of the closure run had swapped seven ``HB4xp67`` hold cells of
+the base lane into ``BUFx4``, because the resizer's Vt swap takes any master of
+the same footprint::
+
+    hold3263 BUFx4_ASAP7_75t_SL        (was HB4xp67_ASAP7_75t_R)
+    eco: after repair
+    worst slack max 5.1
+    worst slack min -8.1
+
+That took about 100 ps from the ``fill_data`` hold paths, which then failed
+hold by 4.7 ps at FF in sign-off. In ``dar_desc`` the same repair read
++6.0 ps on the ``reply_id`` paths, which the final report and sign-off read
+at -5.4 and -5.9 ps: the resizer times the nets around a swapped cell on the
+global route's estimate instead of the extracted wires. Three rounds of the
+resizer with the SPEF read again after each reached only -4.5 ps.
+
+``flow/tcl/eco_repair.tcl`` now swaps by a loop of its own. It takes the worst
+setup path at SS, swaps its slowest cell that has a faster flavour to that
+flavour (R to L to SL, same cell), and keeps the swap only if hold through the
+cell stays at least the smaller of its old slack and 5 ps at both corners. It
+stops at 5 ps of setup. A second loop then takes the worst hold path and
+moves the cell on it with the most setup slack to the next slower flavour,
+while setup through the cell stays at least the smaller of its old slack and
+5 ps. The slew pass now reads driver pins too, since the final lane's
+0.3301 ns pin was an inverter's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed database of the closure run
+     - Resizer's Vt swap: setup / hold (ps)
+     - Own loop: setup / hold (ps)
+   * - base lane
+     - +5.1 / -8.1
+     - +5.1 / +4.6 (30 swaps, ``HB4xp67`` to LVT)
+   * - ``dar_desc``
+     - +6.0 read, -5.4 extracted / +5.5
+     - +5.4 / +5.5 (22 swaps)
+   * - ``dar_desc``, clean-checkout build
+     - not run
+     - +7.3 / +1.3 (3 swaps for setup, 5 for hold on ``reply_data`` input
+       buffers; -3.5 ps before)
+
+Sign-off read the clean-checkout ``dar_desc`` at +8.1 ps of setup and +2.0 ps
+of hold, and the base lane at +5.3 and +8.4 ps.
+
+Forwarded inputs' hold
+----------------------
+
+The final lane failed hold by 13.1 ps at SS on four ``fill_data`` inputs into
+``u_fill.write_data``, with no hold cell on them. Hold repair at the tree stage
+had left 2,250 ps of hold TNS at SS::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    slow: setup WNS 13.3 ps, TNS 0.0 ps; hold WNS -13.7 ps, TNS -2249.8 ps
+
+Each forwarded input drives its core loads and the port buffer of its
+``fwd_fill_*`` output from one input buffer. Hold repair judges setup at that
+buffer, where the 120 ps forwarding budget leaves less than its 40 ps setup
+margin, so it delayed none of the core loads. ``flow/tcl/port_scan.tcl`` now
+gives the core loads of every forwarded input a buffer of their own before hold
+repair: 285 in each lane. The final lane's tree stage then read a hold WNS of
+-1.0 ps (TNS -1.0 ps) at SS and -6.7 ps (TNS -12.2 ps) at FF, which global
+route repairs.
+
+The top's shift hold
+--------------------
+
+The top failed hold in shift mode by 59.9 ps at SS from ``scan_in`` into the
+first scan stages (``u_miss.handle[4][17]``, ``u_counters.fetches[9]``). The
+top's func SDC sets ``scan_in`` false, and the flow repairs hold in func mode
+with ``scan_en`` free, so nothing timed those paths. After the tree,
+``cts_repair.tcl`` now removes that exception and keeps only setup false from
+``scan_in``. On the routed top of the closure run, that showed the two
+endpoints at -61.5 and -59.4 ps and two more at -1.3 and -0.3 ps, which the
+routed top had never repaired.
+
+Clock leaves
+------------
+
+The final lane's 51 clock pins at up to 85.0 ps of slew at TT were all on one
+leaf, ``clknet_4_5__leaf_u_read.read_clk``: 47 registers over 30 µm, just
+inside the 30 µm reach of the leaf check. Every other leaf of the four levels
+drives at most 31 registers. ``cts_leaves.tcl`` now splits a leaf of more than
+32 registers and hangs the farther half on a buffer of its own from the same
+parent net.
+
+In ``dar_desc``, the 48 ``table_data`` port registers stood 55 ps after the
+mean against 46.85 ps. Their leaves arrived 175 ps after their parent, one
+``BUFx12`` that drove 16 leaf buffers over 141 µm (63 fF). ``dar_desc`` now
+sets ``CTS_INNER_SPAN`` to 120 µm, and every inner clock net whose buffers span
+more than that is split the same way. On the clean run it split only that net,
+and over-corrected it: the ``table_data`` registers now stand 50.1 ps before
+the mean at SS (25 of 645 port registers over, ``u_table.table_data[31]`` at
+270.7 ps against a mean of 320.9 ps), while TT (40.0 ps) and FF (35.3 ps) pass.
+A split that moves half the buffers of a 16-buffer net shortens both halves'
+wires at once. A smaller change, such as a span limit that splits off only the
+farthest buffers, or a delay cell above the moved half, was not tried.
+
+Routed slew
+-----------
+
+Two pins were over the 0.32 ns limit after routing (0.3301 and 0.325 ns), 13
+to 15% above the global route's estimate, with slew repaired 10% inside the
+limit. The margin is now 20%. The ``dar_desc`` pin was driven by an SLVT
+inverter of size x1 already, which a Vt swap cannot speed up.
