@@ -117,3 +117,31 @@ Two pins were over the 0.32 ns limit after routing (0.3301 and 0.325 ns), 13
 to 15% above the global route's estimate, with slew repaired 10% inside the
 limit. The margin is now 20%. The ``dar_desc`` pin was driven by an SLVT
 inverter of size x1 already, which a Vt swap cannot speed up.
+
+How the run went
+----------------
+
+The first clean clone (``f8d09a8``) routed every partition and stopped when
+the first routed picture was drawn: the step wrote into ``build/images``,
+which only an older build folder had. ``1e3c46c`` makes the folder first.
+
+The second clean clone (``1e3c46c``) was built into an empty folder. Its base
+lane and ``dar_desc`` were routed and run whole through ``signoff run
+--record`` (table below). Its final lane stopped in the routed ECO's hold loop::
+
+    [WARNING STA-0349] instance 'u_fill.write_data\\[102\\]$_DFF_P_' not found.
+    Error: eco_repair.tcl, 204 STA-0125
+
+Register names carry escaped brackets, and the loop escaped them again.
+``873cc7e`` swaps through the timing graph's instance. The checkout was moved
+to ``873cc7e`` and ``make`` was started again in the same folder, with
+``SIGNOFF_FLAGS=--record`` in place of ``--release --record``, which the
+command refuses together::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The flow's stage fingerprint counted ``SIGNOFF_FLAGS``, so every level
+restarted from synthesis and the routed base lane and ``dar_desc`` were lost.
+That make was stopped, because it could not reach the top's sign-off in the
+time left, and only the final lane was built on with the same settings. The
+fingerprint now leaves the sign-off settings out (``027f891``).
