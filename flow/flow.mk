@@ -57,7 +57,10 @@ $(INSERTION_STAMP): FORCE
 # Each partition pads its tree to its slow target. The top drives each partition's clock pin by a trunk of its
 # own and balances its registers against the partitions' targets.
 CTS_LEVEL_dar_lane = CTS_INSERTION_TARGET=$(firstword $(LANE_INSERTION))
-CTS_LEVEL_dar_desc = CTS_INSERTION_TARGET=$(firstword $(DESC_INSERTION)) CTS_INNER_SPAN=120
+CTS_LEVEL_dar_desc = CTS_INSERTION_TARGET=$(firstword $(DESC_INSERTION)) CTS_INNER_SPAN=120 \
+	CTS_PORT_BALANCE=$(FLOW_DIR)/tcl/cts_port_balance.tcl CTS_PORT_TOLERANCE=25
+# Scripts that only one level's tree reads
+CTS_EXTRA_dar_desc = $(FLOW_DIR)/tcl/cts_port_balance.tcl
 CTS_LEVEL_dar_top = CTS_TRUNK_PINS='dar_* clk' CTS_TRUNK_CELL=BUFx16f_ASAP7_75t_L CTS_TRUNK_SPACING=80 \
 	CTS_PARTITION_INSERTION='dar_lane $(LANE_INSERTION) dar_desc $(DESC_INSERTION)'
 
@@ -148,7 +151,7 @@ $(1)-place: $$($(1)_REP)/place_summary.txt
 	@cat $$< $$($(1)_REP)/place_summary_shift.txt
 
 # Clock tree with the SRAM clock pins on the register tree, then setup and hold repair against the built tree
-$$($(1)_RES)/4_cts.odb: $$($(1)_RES)/3_place.odb $(CTS_TCL) $(INSERTION_STAMP)
+$$($(1)_RES)/4_cts.odb: $$($(1)_RES)/3_place.odb $(CTS_TCL) $(CTS_EXTRA_$(2)) $(INSERTION_STAMP)
 	rm -f $$($(1)_RES)/4_* $$($(1)_RES)/5_* $$($(1)_RES)/6_*
 	$$($(1)_ORFS) $(CTS_SETTINGS) $(CTS_LEVEL_$(2)) CTS_SRAM_REACH=$(CTS_SRAM_REACH_$(2)) \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc do-4_1_cts do-4_cts
@@ -174,14 +177,19 @@ $$($(1)_RES)/6_1_routed.odb: $$($(1)_RES)/5_1_grt.odb
 	cp $$($(1)_RES)/6_1_fill.odb $$@
 
 # Timing repair on the extracted routed database, then the final database and GDS
+# Hold buffers go in only where a level's extracted hold is under 3 ps after the swaps, and then to 6 ps: flat
+# timing reads hold inside a partition a few ps worse than the partition's own run, whose clock port has an
+# ideal edge.
 $$($(1)_RES)/6_final.gds: $$($(1)_RES)/6_1_routed.odb $(FLOW_DIR)/tcl/eco_repair.tcl $(FLOW_DIR)/tcl/eco_apply.tcl \
-		$(FLOW_DIR)/tcl/eco_trim.tcl $(FLOW_DIR)/tcl/clock_tools.tcl
+		$(FLOW_DIR)/tcl/eco_trim.tcl $(FLOW_DIR)/tcl/eco_hold.tcl $(FLOW_DIR)/tcl/clock_tools.tcl
 	rm -f $$($(1)_RES)/6_final* $$($(1)_RES)/6_1_merged.gds $$($(1)_RES)/6_eco_trim.txt
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc CTS_ROOT_PORT=clk $(CTS_LEVEL_$(2))
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
+		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc ECO_HOLD_TRIGGER_PS=3 ECO_HOLD_MARGIN_PS=6
 	$$($(1)_ORFS) $(ROUTE_SETTINGS) do-6_final.sdc do-6_report do-gds
 
 # Timing on extracted parasitics at each corner, and a picture of the routed level

@@ -105,6 +105,11 @@ if {[info exists ::env(CTS_TRUNK_PINS)]} {
   source [file dirname [info script]]/cts_root_delay.tcl
 }
 
+# Bring early port registers back to the mean, where a level asks for it (CTS_PORT_BALANCE, a file of its own)
+if {[info exists ::env(CTS_PORT_BALANCE)]} {
+  source $::env(CTS_PORT_BALANCE)
+}
+
 # Count port budgets from the built tree
 source $::env(FUNC_SDC)
 
