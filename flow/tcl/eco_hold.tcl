@@ -2,9 +2,9 @@
 #
 # eco_repair.tcl slows hold paths by threshold voltage only, which needs no new wires. Where that is not enough
 # (a scan input clocked from a branch whose routed wires came out slower than the tree's estimate), this stage
-# times the routed database on its extracted wires and, only if a hold miss is left at some corner, lets the
-# resizer put hold buffers in, legalizes the new cells alone, destroys the wires of the nets that they touch and
-# routes those again. With no miss it changes nothing.
+# times the routed database on its extracted wires and, only if some endpoint is under ECO_HOLD_TRIGGER_PS at
+# some corner, puts delay cells in front of every endpoint under ECO_HOLD_MARGIN_PS, legalizes the new cells
+# alone, destroys the wires of the nets that they join and routes those again. Otherwise it changes nothing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -28,7 +28,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 unset_path_exceptions -from [get_ports -quiet {scan_in[*]}]
 set_false_path -setup -from [get_ports -quiet {scan_in[*]}]
-set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set worst [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
 puts [format "eco: worst hold slack %.1f ps on the extracted wires" $worst]
 report_worst_slack -max -digits 1
 if {$worst >= $trigger} {
@@ -37,22 +37,97 @@ if {$worst >= $trigger} {
 }
 report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins} -digits 1
 
+# The endpoints under the margin, with their hold and setup slack on the extracted wires (ps)
+proc eco_hold_endpoints {margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    lappend found [list [get_full_name $pin] [get_property $path slack]]
+  }
+  return $found
+}
+
+proc eco_slack {pin_name delay} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay -to [get_pins $pin_name] -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set endpoints [eco_hold_endpoints $margin]
+set extracted [dict create]
+foreach endpoint $endpoints {
+  lassign $endpoint pin_name hold
+  dict set extracted $pin_name [list $hold [eco_slack $pin_name max]]
+}
+puts "eco: [llength $endpoints] endpoints under $margin ps of hold"
+
 # Note the cells before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
 }
 
-# Route globally in incremental mode, so that the resizer times new nets on the global route, and keep the
-# extracted wires on every net that it does not touch
+# Put delay cells in front of each such endpoint, one at a time, until its hold reaches the margin
+# The resizer's own hold repair left these endpoints unchanged over hundreds of its iterations at global route.
+# Each cell's effect is read as a change on the placement estimate and added to the extracted slack. A cell
+# that leaves the endpoint's setup under 5 ps is taken out again.
 remove_fillers
 source_env_var_if_exists FASTROUTE_TCL
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
 global_route -start_incremental
-estimate_parasitics -global_routing
-eco_hold_timing
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $margin -setup_margin 5 -max_buffer_percent 2 -verbose
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+set estimated [dict create]
+dict for {pin_name slacks} $extracted {
+  dict set estimated $pin_name [list [eco_slack $pin_name min] [eco_slack $pin_name max]]
+}
+dict for {pin_name slacks} $extracted {
+  # Count what the cells in front of other endpoints have already changed here
+  lassign $slacks hold setup
+  lassign [dict get $estimated $pin_name] hold_base setup_base
+  set hold_now [eco_slack $pin_name min]
+  set setup_now [eco_slack $pin_name max]
+  set hold [expr {$hold + $hold_now - $hold_base}]
+  set setup [expr {$setup + $setup_now - $setup_base}]
+  set hold_base $hold_now
+  set setup_base $setup_now
+  for {set cells 0} {$cells < 4 && $hold < $margin} {incr cells} {
+    set need [expr {$margin - $hold}]
+    set cell [expr {$need > 25 ? "HB4xp67_ASAP7_75t_R" : ($need > 12 ? "HB2xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R")}]
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set name "eco_hold_[incr count]"
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    estimate_parasitics -placement
+    set hold_now [eco_slack $pin_name min]
+    set setup_now [eco_slack $pin_name max]
+    set new_setup [expr {$setup + $setup_now - $setup_base}]
+    if {$new_setup < 5.0} {
+      remove_buffers [get_cells $name]
+      estimate_parasitics -placement
+      puts [format "eco: %s at %s taken out: setup would be %.1f ps" $cell $pin_name $new_setup]
+      break
+    }
+    set hold [expr {$hold + $hold_now - $hold_base}]
+    set setup $new_setup
+    set hold_base $hold_now
+    set setup_base $setup_now
+    puts [format "eco: %s %s at %s: hold %.1f ps, setup %.1f ps" $name $cell $pin_name $hold $setup]
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Legalize the new cells only: every cell that was there keeps its place
 set added {}
