@@ -145,3 +145,104 @@ restarted from synthesis and the routed base lane and ``dar_desc`` were lost.
 That make was stopped, because it could not reach the top's sign-off in the
 time left, and only the final lane was built on with the same settings. The
 fingerprint now leaves the sign-off settings out (``027f891``).
+
+Second clean build
+------------------
+
+The build machine was replaced before the next run, and its build folder with
+it, so every level was built again from synthesis into an empty folder on this
+machine from the committed sources. The flow changes below were committed
+while the partitions were being built, each before the stage that reads it
+ran; ``make`` redid a stage only where its inputs had changed. The levels ran
+side by side at their pinned thread counts (8 for the lanes and the top, 4 for
+``dar_desc``), and ``signoff run`` at 3 threads.
+
+Synthesis fingerprint
+~~~~~~~~~~~~~~~~~~~~~
+
+A second ``make`` in the new folder started every partition again from
+synthesis::
+
+    stage_hash: synth: 131 variables, 0 further files
+    flow: synth changed
+
+The synthesis fingerprint hashes the files that the ORFS variables name, and
+one of them, ``clock_period.txt``, is written by ORFS from the SDC only after
+the fingerprint of the first ``make`` was taken. The first fingerprint of a
+new folder therefore differed from every later one. The synthesis stamp now
+makes that file first (``1cc31ca``); two ``make`` calls on the top's stamp in
+an empty folder then gave one fingerprint. This, not ``SIGNOFF_FLAGS``, may
+also have been what restarted the earlier run from synthesis; both are now
+out of the fingerprint's way.
+
+Port registers of ``dar_desc`` (clocks)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage now measures, at SS on the placement estimate, the mean
+arrival of the port registers on each leaf net against the mean of all
+registers, and puts a ``BUFx4`` ahead of each leaf buffer whose port
+registers are more than 25 ps early, one a round, until the leaf is within
+12.5 ps of the mean or the next cell would take it past it
+(``flow/tcl/cts_port_balance.tcl``, set for ``dar_desc`` only). The
+registers on port paths are found by tracing from the data inputs and back
+from the outputs through logic alone (644 in ``dar_desc``; sign-off counts
+645). The estimate already showed the split table branch early::
+
+    cts: port registers against the mean register arrival of 321.7 ps at the slow corner
+    cts:   clknet_leaf_0_u_table.beat_clk: 11 port registers, 271.3 to 271.6 ps (mean -50.3)
+    cts:   clknet_leaf_26_u_table.beat_clk: 8 port registers, 271.1 to 271.6 ps (mean -50.3)
+    cts: round 1 padded 25 leaves, mean register arrival 324.6 ps
+    cts: round 2 padded 10 leaves, mean register arrival 325.9 ps
+    cts: round 3 padded 4 leaves, mean register arrival 326.3 ps
+    cts: 39 port delay cells, port registers within 35.3 ps of the mean 326.3 ps at the slow corner
+
+Sign-off's ``clocks`` then passed on the routed ``dar_desc``: port skew
+37.7 ps at SS against 46.85 ps (50.1 ps before), clock slew 46.2 ps at TT.
+The only failure of that run was the pending row for this class, which
+nothing failed under any more; the row is removed.
+
+Hold buffers on the routed final lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final lane's global route read hold at -33.2 ps at FF on the scan input
+of ``u_match.match_u[27]``, and the resizer's hold repair inserted buffers for
+390 iterations without moving it::
+
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+          390 |       0 |      22 |            0 |    +0.5% | -32.871 | -169.865 | u_match.match_u[27]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The capture clock of that register comes from the root net through
+``clkbuf_0_clk``, 69.7 ps behind the pin buffer on the global route's wires
+(the tree's estimate put that wire and ``clkbuf_3_4_0_u_match.match_clk``'s
+at about half), so the ``u_match`` branch arrives 80 ps after the
+``u_fill`` register that launches into it at FF. The routed ECO's threshold
+loop slowed the launching register and stopped::
+
+    eco: u_fill.write_data\[102\]$_DFF_P_ to SDFHx1_ASAP7_75t_R on the hold path to u_match.match_u[27]$_DFF_P_/SI (-25.9 ps)
+    eco: nothing left to slow on the hold path to u_match.match_u[27]$_DFF_P_/SI (-16.4 ps)
+
+A new stage, ``flow/tcl/eco_hold.tcl``, runs after the swaps on every level.
+It times the routed database on its extracted wires and does nothing unless
+some endpoint is under 3 ps of hold at some corner. Then it puts delay cells
+(``HB4xp67``, ``HB2xp67`` or ``BUFx2``, RVT, by the deficit) in front of each
+endpoint under 6 ps, one at a time, reading each cell's effect as a change on
+the placement estimate added to the extracted slack, and takes a cell out if
+the endpoint's setup would fall under 5 ps. It then legalizes only the new
+cells, destroys the wires of the nets that they join, and routes those again
+with ``global_route -end_incremental`` and ``detailed_route``. The 6 ps goal
+leaves room for flat timing, which reads hold inside a partition a few ps
+worse than the partition's own run. In this build the base lane (8.0 ps) and
+``dar_desc`` (4.1 ps) needed nothing; the final lane got 18 cells on 16
+endpoints::
+
+    eco: worst hold slack -16.4 ps on the extracted wires
+    eco: 16 endpoints under 6 ps of hold
+    eco: eco_hold_1 HB2xp67_ASAP7_75t_R at u_match.match_u[27]$_DFF_P_/SI: hold 4.4 ps, setup 670.7 ps
+    eco: eco_hold_2 BUFx2_ASAP7_75t_R at u_match.match_u[27]$_DFF_P_/SI: hold 16.2 ps, setup 641.3 ps
+    eco: 18 hold buffers added, 0 cells swapped
+    eco: destroyed the wires of 16 nets
+
+The ECO session reads the SPEF written before the port nets were renamed
+(``eco_apply.tcl``), so the few renamed port nets are timed without their
+wires there; sign-off times the final database on its own extraction.

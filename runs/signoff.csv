@@ -5,36 +5,36 @@ dar_desc,bench_hit_window_end_ns,924
 dar_desc,bench_hit_window_start_ns,539
 dar_desc,bench_queued_table_fill_cycles,26
 dar_desc,bench_table_fill_cycles,14
-dar_desc,cell_area_um2,2433.1
+dar_desc,cell_area_um2,2431.9
 dar_desc,core_area_um2,15694.1
 dar_desc,die_area_um2,16248.9
 dar_desc,excepted_endpoints,0
 dar_desc,exceptions,1
 dar_desc,hold_slack_ns,0.005534
 dar_desc,period_ns,0.937
-dar_desc,power_mw,54.4084
-dar_desc,setup_slack_ns,-0.005866
+dar_desc,power_mw,54.4376
+dar_desc,setup_slack_ns,0.008841
 dar_desc,synth_cells,14498
 dar_desc,timed_endpoints,13594
-dar_desc,wire_length_um,228234
+dar_desc,wire_length_um,228268
 dar_lane-base,bench_hit_latency_cycles,8
 dar_lane-base,bench_hit_quads_per_lane_cycle,1
 dar_lane-base,bench_hit_window_end_ns,924
 dar_lane-base,bench_hit_window_start_ns,539
 dar_lane-base,bench_queued_table_fill_cycles,26
 dar_lane-base,bench_table_fill_cycles,14
-dar_lane-base,cell_area_um2,3681.42
+dar_lane-base,cell_area_um2,3699.54
 dar_lane-base,core_area_um2,9112.5
 dar_lane-base,die_area_um2,9598.31
 dar_lane-base,excepted_endpoints,0
 dar_lane-base,exceptions,1
-dar_lane-base,hold_slack_ns,-0.004705
+dar_lane-base,hold_slack_ns,0.008448
 dar_lane-base,period_ns,0.937
-dar_lane-base,power_mw,12.9121
-dar_lane-base,setup_slack_ns,0.001866
+dar_lane-base,power_mw,12.9464
+dar_lane-base,setup_slack_ns,0.005279
 dar_lane-base,synth_cells,18720
 dar_lane-base,timed_endpoints,24222
-dar_lane-base,wire_length_um,160427
+dar_lane-base,wire_length_um,163988
 dar_lane-final,bench_hit_latency_cycles,9
 dar_lane-final,bench_hit_quads_per_lane_cycle,1
 dar_lane-final,bench_hit_window_end_ns,926

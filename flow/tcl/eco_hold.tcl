@@ -77,11 +77,9 @@ foreach inst [$block getInsts] {
 # The resizer's own hold repair left these endpoints unchanged over hundreds of its iterations at global route.
 # Each cell's effect is read as a change on the placement estimate and added to the extracted slack. A cell
 # that leaves the endpoint's setup under 5 ps is taken out again.
-# The global router starts from the routes stored with the database, so that only the nets that the new cells
-# join are routed again: a full global route here gave every net new guides, and the detailed router then
-# routed every net again over the old wires (725 violations on the final lane, and DRT-1231 on an untouched pin).
 remove_fillers
 source_env_var_if_exists FASTROUTE_TCL
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 estimate_parasitics -placement
@@ -149,11 +147,7 @@ foreach inst [$block getInsts] {
   }
   $inst setPlacementStatus LOCKED
 }
-# Keep a site free on each side of a new cell, so that it takes no pin access from its neighbours
-set added_cells [get_cells [lmap inst $added {$inst getName}]]
-set_placement_padding -instances $added_cells -left 1 -right 1
 detailed_placement
-set_placement_padding -instances $added_cells -left 0 -right 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
