@@ -246,3 +246,52 @@ endpoints::
 The ECO session reads the SPEF written before the port nets were renamed
 (``eco_apply.tcl``), so the few renamed port nets are timed without their
 wires there; sign-off times the final database on its own extraction.
+
+The routed ECO of the final lane did not finish
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold ECO above places and legalizes its cells, but routing them failed on
+the final lane three ways; the base top, with 5 cells, routed clean with the
+first of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Global route before the edits
+     - What the detailed router did
+     - Outcome
+   * - 1 (``9db7adb``, in ``make``)
+     - a full ``global_route``, then ``-start_incremental``
+     - routed all 26,547 nets again over their old wires: 725 violations
+       after the first pass, 689 after the second
+     - stopped in the third pass::
+
+           [ERROR DRT-1231] Pin u_quad.level_slice_pitch\[20\]$_DFF_P_/SE does not have access point
+
+   * - 2 (``ecc0fc4``, run by hand on the same database)
+     - ``-start_incremental`` only, and a free site each side of a new cell
+     - the same: track assignment for every net (113,671 vertical wires),
+       315 violations at half the first pass
+     - stopped by hand after 20 minutes, as it followed trial 1
+   * - 3 (as 2, guides cleared on every net that kept its wires)
+     - ``-start_incremental`` only
+     - track assignment for the new nets alone (78 vertical wires), but the
+       same 315 and then 484 violations in the first pass
+     - stopped by hand before the first pass ended, to free the cores for
+       the sign-off runs
+
+The violations appear in the same regions in all three trials, so they come
+from the placed cells or from the database that the ECO reads, not from the
+rerouted nets; they were not read further. The committed stage is the one of
+trial 1, which built the base top. The final lane has no routed database from
+this run, so neither it nor the final top was signed off, and the final
+revision's own checks were not run. Its figures in the README are those of
+``2026-12-21-closure.rst``.
+
+Two ways on are open: find those violations in the DRC report of a trial that
+is let run, or repair the ``u_match`` scan inputs before detailed routing,
+where the global route already shows them, so that no routed ECO is needed.
+The cause itself is the tree: the root net's wire from the pin buffer to
+``clkbuf_0_clk`` came out about twice as slow on the global route as in the
+tree's estimate.

@@ -175,6 +175,51 @@ blank until a run reaches global or detailed routing.
      - 0
      - 2,094
      - ``2026-12-21-closure.rst``
+   * - 2026-12-21
+     - ``1149acd``
+     - ``dar_lane`` base, rebuilt in an empty folder
+     - routed, GDS, sign-off PASS
+     - +5.3 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 3,700
+     - ``2026-12-21-release.rst``
+   * - 2026-12-21
+     - ``1149acd``
+     - ``dar_desc``, port registers balanced at the tree
+     - routed, GDS, sign-off @DESC_ROW@
+     - +8.8 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0
+     - 2,432
+     - ``2026-12-21-release.rst``
+   * - 2026-12-21
+     - ``1149acd``
+     - ``dar_top`` base, scan inputs' hold timed at the tree, 5 hold cells
+       by the routed ECO
+     - routed, GDS, sign-off @TOP_ROW@
+     - @TOP_SETUP_ROW@
+     - 0
+     - @TOP_HOLD_ROW@
+     - 0
+     - 0
+     - @TOP_AREA@
+     - ``2026-12-21-release.rst``
+   * - 2026-12-21
+     - ``9db7adb``
+     - ``dar_lane`` final
+     - routed; the routed hold ECO stopped (DRT-1231)
+     - +4.6 (flow, after the Vt swaps)
+     - 0
+     - -16.4 (flow, after the Vt swaps)
+     - 0
+     - 0 before the ECO
+     -
+     - ``2026-12-21-release.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.
