@@ -186,7 +186,7 @@ mean arrival at its registers.
    * - SS, 0.63 V, 100 °C
      - 365 ps ±10 ps
      - 320 ps ±10 ps
-     - 465.3 ps
+     - 461.7 ps
    * - TT
      - no target
      - no target
@@ -194,7 +194,7 @@ mean arrival at its registers.
    * - FF
      - 222 ps ±10 ps
      - 199 ps ±10 ps
-     - 285.1 ps
+     - 283.2 ps
 
 Only the SS targets are built by padding. The FF targets are those of the
 padded and routed trees. The typical corner has no target, because it serves
@@ -202,16 +202,17 @@ only the partitions' abstracts.
 
 ``T`` is the mean arrival at the top's own ``clk`` registers in the routed base
 top, from the flow's final report on extracted parasitics
-(``runs/2026-12-21-closure.rst``), with the constraints' ``BUFx2`` driving
-the ``clk`` pin. The top's registers span 446.5 to 482.5 ps at SS and 272.4 to
-298.0 ps at FF. ``pclk`` has a tree of its own and is not balanced to ``clk``.
-Its registers stand at 96.5 ps at SS and 57.0 ps at FF (90.7 to 101.4 ps and
-51.3 to 61.9 ps). The final revision keeps the base top's trees, so it has the
+(``runs/2026-12-21-release.rst``), with the constraints' ``BUFx2`` driving
+the ``clk`` pin. The top's registers span 442.4 to 483.1 ps at SS and 270.3 to
+299.4 ps at FF. ``pclk`` has a tree of its own and is not balanced to ``clk``.
+Its registers stand at 94.7 ps at SS and 55.2 ps at FF (91.7 to 98.1 ps and
+52.1 to 58.5 ps). The final revision keeps the base top's trees, so it has the
 same ``T`` within the lanes' tolerance.
 
-The partitions' figures after routing are in the same record: the base lane
-368.4 / 221.1 ps, the final lane 366.6 / 223.5 ps and ``dar_desc``
-319.6 / 198.4 ps (SS / FF). Each lane's registers are budgeted from the lane's
+The partitions' figures after routing, from the same record: the base lane
+364.9 / 223.7 ps and ``dar_desc`` 317.3 / 195.3 ps (SS / FF). The final lane
+was not routed to the end in that run; in ``runs/2026-12-21-closure.rst`` it
+stood at 366.6 / 223.5 ps. Each lane's registers are budgeted from the lane's
 own mean, so the ``quad*`` and ``addr*`` budgets move with each lane's offset
 from ``T``, which was within 9.1 ps at SS at the top's tree stage.
 
@@ -283,22 +284,24 @@ add, so the budget is shared out in the limits files (``ir_drop_pct``).
      - Power
    * - ``dar_top``
      - 1% (6.3 mV)
-     - 1.61% on VSS, 1.51% on VDD, M7 at 10.8 µm
-     - 110.8 mW
+     - 0.89% on VDD, 0.76% on VSS, M7 at 5.4 µm
+     - 110.2 mW
    * - ``dar_lane``, each
      - 2% (12.6 mV)
-     - 0.33%
-     - 12.9 mW
+     - 1.34%
+     - 13.0 mW
    * - ``dar_desc``
      - 2% (12.6 mV)
      - 1.47%
      - 54.4 mW
 
-The measured figures come from the sign-off ``ir`` and ``power`` checks in
-``runs/2026-12-20-freeze.rst``. The top's drop was worst over the descriptor
-partition, where the partition's current ran up to 6.5 µm along its M6 pins to
-the nearest M7 via. The M7 pitch was then halved from 10.8 µm to 5.4 µm, and no
-routed run with the new pitch has been recorded yet. For IR analysis each
+The measured figures come from the sign-off ``ir`` and ``power`` checks of
+the base revision in ``runs/2026-12-21-release.rst``. The top's drop is worst
+over the descriptor partition, where the partition's current runs along its M6
+pins to the nearest M7 via; with the M7 pitch halved from 10.8 µm to 5.4 µm it
+is within the top's 1% (it was 1.61% on VSS at 10.8 µm in
+``runs/2026-12-20-freeze.rst``). Over ``dar_desc`` the drops add to 2.36%,
+inside the 3% per rail. For IR analysis each
 64 x 256 or 256 x 128 SRAM draws 4 mW and each 64 x 21 SRAM 1 mW (the
 partitions' limits files). The drop in your grid down to the crossing points
 comes on top of the block's 3%.

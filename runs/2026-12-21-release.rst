@@ -295,3 +295,81 @@ where the global route already shows them, so that no routed ECO is needed.
 The cause itself is the tree: the root net's wire from the pin buffer to
 ``clkbuf_0_clk`` came out about twice as slow on the global route as in the
 tree's estimate.
+
+Sign-off of the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each built configuration had one whole ``signoff run --record`` at 3 threads
+(4 for the top), and the partitions then one whole ``signoff run --release``
+on commit ``1149acd``. The base top's release run was started on ``eac3b1c``
+(which differs from ``1149acd`` in the run record, the README and
+``signoff/pending``) and stopped unfinished. The release
+runs were started by hand on the databases that ``make`` had built, not by
+``make signoff``: the routed hold ECO was changed after the base levels had
+passed through it and then set back to the version that built them, and a
+``make`` in this folder would have redone their ECO stages by date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``--record`` run
+     - ``--release`` run
+     - Setup WNS (SS)
+     - Hold WNS
+     - Port skew (SS), clock slew (TT), IR drop
+   * - ``dar_lane-base``
+     - SIGNOFF PASS (28 passed)
+     - SIGNOFF PASS (29 passed)
+     - +5.3 ps
+     - +8.4 ps (FF)
+     - 36.0 ps, 38.2 ps, 1.34%
+   * - ``dar_desc``
+     - SIGNOFF FAIL: only the pending row ``dar_desc:clocks``, under which
+       nothing failed any more (the row was removed)
+     - SIGNOFF PASS (29 passed)
+     - +8.8 ps
+     - +5.5 ps (FF)
+     - 37.7 ps, 46.2 ps, 1.47%
+   * - ``dar_top-base``
+     - SIGNOFF FAIL (27 passed): ``slack`` only on its pending row, under
+       which nothing failed (the row is removed); ``levels`` open, as it read
+       ``dar_desc``'s report of the record run. ``--only levels`` afterwards:
+       PASS
+     - started on ``eac3b1c`` and stopped after 15 passing checks, since its
+       DRC (about 110 minutes in the record run) could not end before the
+       session did
+     - +13.0 ps
+     - +6.0 ps (FF)
+     - 21.4 ps, 26.2 ps, 0.89% on VDD and 0.76% on VSS
+   * - ``dar_lane-final``, ``dar_top-final``
+     - not run: no routed final lane
+     - not run
+     -
+     -
+     -
+
+The base top's shift hold from ``scan_in``, -59.9 ps in the closure run, is
+met: the record run's ``slack`` failed only on the pending row for it, which
+was then removed. Its flow report reads +13.0 ps of setup at SS and +6.9 ps of
+hold at FF after the routed ECO's five hold cells.
+
+The project's own checks of the base revision ran one after another on these
+databases (``make scan-flush``, ``reset-x``, ``flat-timing``,
+``check-targets``):
+
+- scan flush: PASS on every level, 22,178 of 22,178 flops of the top's 24
+  chains flushed;
+- four-state reset: PASS, 63 control signals known in reset and after release;
+- flat timing: PASS in both modes at SS and FF, 22,190 registers clocked and
+  none unclocked; func setup +6.1 ps at SS, hold +6.9 ps at FF;
+- targets: FAIL only on the final lane's rows (utilization, SLVT share and
+  insertion delay), which could not be measured without its database; every
+  base row passes (cells 128,706, ratio 1.100; free-core utilization lane
+  50.7%, ``dar_desc`` 56.7%; block SLVT 9.6%; insertion lane 364.9 / 223.7 ps,
+  ``dar_desc`` 317.3 / 195.3 ps).
+
+The final revision's own checks were not run.
+
+CI (``.ci/run`` with an empty home) passed on a clean clone of ``1149acd`` in
+28 minutes beside these runs.

@@ -178,7 +178,7 @@ blank until a run reaches global or detailed routing.
    * - 2026-12-21
      - ``1149acd``
      - ``dar_lane`` base, rebuilt in an empty folder
-     - routed, GDS, sign-off PASS
+     - routed, GDS, sign-off PASS (record and release)
      - +5.3 (sign-off)
      - 0
      - +8.4 (sign-off)
@@ -189,7 +189,7 @@ blank until a run reaches global or detailed routing.
    * - 2026-12-21
      - ``1149acd``
      - ``dar_desc``, port registers balanced at the tree
-     - routed, GDS, sign-off @DESC_ROW@
+     - routed, GDS, sign-off PASS (release)
      - +8.8 (sign-off)
      - 0
      - +5.5 (sign-off)
@@ -201,13 +201,14 @@ blank until a run reaches global or detailed routing.
      - ``1149acd``
      - ``dar_top`` base, scan inputs' hold timed at the tree, 5 hold cells
        by the routed ECO
-     - routed, GDS, sign-off @TOP_ROW@
-     - @TOP_SETUP_ROW@
+     - routed, GDS; record run: 27 passed, ``slack`` and ``levels`` failed
+       only on pending-list timing
+     - +13.0 (sign-off)
      - 0
-     - @TOP_HOLD_ROW@
+     - +6.0 (sign-off)
      - 0
      - 0
-     - @TOP_AREA@
+     - 2,102
      - ``2026-12-21-release.rst``
    * - 2026-12-21
      - ``9db7adb``
