@@ -306,8 +306,10 @@ on commit ``1149acd``. The base top's release run was started on ``eac3b1c``
 ``signoff/pending``) and stopped unfinished. The release
 runs were started by hand on the databases that ``make`` had built, not by
 ``make signoff``: the routed hold ECO was changed after the base levels had
-passed through it and then set back to the version that built them, and a
-``make`` in this folder would have redone their ECO stages by date.
+passed through it and then set back to the version that built them, with its
+file date set back to when that version was in place, so that ``make`` in
+this folder keeps their ECO stages; the final lane's targets would have been
+built again by ``make signoff``, which the time left did not allow.
 
 .. list-table::
    :header-rows: 1
