@@ -73,6 +73,12 @@ GRT_TCL = $(FLOW_DIR)/tcl/grt_prepare.tcl $(FLOW_DIR)/tcl/grt_report.tcl $(FLOW_
 GRT_SETTINGS = $(REPAIR_SETTINGS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_prepare.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_report.tcl
 
+# Delay cells at global route for one level only (grt_hold.tcl): the final lane, whose root clock wire came out
+# slower on the global route than in the tree's estimate, so that the resizer's hold repair left scan inputs
+# 33 ps under hold at the fast corner. The other levels met hold there and keep their stage as it was.
+GRT_LEVEL_dar_lane_final = POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_hold.tcl GRT_HOLD_MARGIN_PS=15 GRT_HOLD_SETUP_PS=20
+GRT_EXTRA_dar_lane_final = $(FLOW_DIR)/tcl/grt_hold.tcl
+
 ROUTE_SETTINGS =
 
 # Stages of one level: $(1) short name, $(2) design, $(3) revision, $(4) views of the hardened partitions
@@ -164,9 +170,9 @@ $(1)-cts: $$($(1)_RES)/4_cts.odb
 	@cat $$($(1)_REP)/cts_summary.txt
 
 # Global route with repair on its parasitics
-$$($(1)_RES)/5_1_grt.odb: $$($(1)_RES)/4_cts.odb $(GRT_TCL)
+$$($(1)_RES)/5_1_grt.odb: $$($(1)_RES)/4_cts.odb $(GRT_TCL) $(GRT_EXTRA_$(2)_$(3))
 	rm -f $$($(1)_RES)/5_* $$($(1)_RES)/6_*
-	$$($(1)_ORFS) $(GRT_SETTINGS) FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc do-5_1_grt
+	$$($(1)_ORFS) $(GRT_SETTINGS) $(GRT_LEVEL_$(2)_$(3)) FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc do-5_1_grt
 
 .PHONY: $(1)-grt
 $(1)-grt: $$($(1)_RES)/5_1_grt.odb
