@@ -378,14 +378,14 @@ functional mode.
      - 534 to 535
    * - 22:20
      - Top, on ``clk``
-     - not recorded
+     - 705 to 706
    * - 23
      - Top, on ``pclk``
-     - not recorded
+     - 171
 
-The lengths come from ``make scan-flush`` on the routed base netlists in
-``runs/2026-12-20-freeze.rst``, which traced 22,178 flops through the 24 chains
-of the top. The final lane has 206 more flops at synthesis
+The lengths come from ``make scan-flush`` on the routed base netlists of
+``runs/2026-12-21-release.rst``, which traced 22,178 flops through the 24
+chains of the top. The final lane has 206 more flops at synthesis
 (``runs/2026-12-20-final-drop.rst``), and its longer chains have not been
 flushed yet.
 
