@@ -79,3 +79,143 @@ lane needed no routed ECO with new cells. Its insertion delay, 368.9 / 229.8 ps
    :width: 300px
 
 The picture is the final lane's GDS from this run (``flow/gds_image.py``).
+
+Release runs of the base revision
+---------------------------------
+
+``make -j2 signoff-dar_top SIGNOFF_FLAGS=--release`` ran on commit
+``b85437f`` beside the final lane's detailed route. It found every base stage
+up to date and ran the command whole on the base lane and ``dar_desc`` side
+by side, then on the base top (about 100 minutes, most of it DRC)::
+
+    SIGNOFF PASS dar_lane-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dar_desc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dar_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup WNS (func, SS)
+     - Hold WNS (FF)
+     - Clock slew (TT)
+     - IR drop
+     - Power
+   * - ``dar_lane-base``
+     - +5.3 ps
+     - +8.4 ps
+     - 38.2 ps
+     - 1.34%
+     - 12.9 mW
+   * - ``dar_desc``
+     - +8.8 ps
+     - +5.5 ps
+     - 46.2 ps
+     - 1.47%
+     - 54.4 mW
+   * - ``dar_top-base``
+     - +13.0 ps
+     - +6.0 ps (func and shift)
+     - 26.2 ps
+     - 0.89%
+     - 110.2 mW
+
+These are the databases of ``2026-12-21-release.rst``, and the figures equal
+that run's record rows, so ``runs/signoff.csv`` is unchanged for them.
+
+Sign-off of the final lane
+--------------------------
+
+``signoff run signoff/dar_lane_final.toml --record`` ran whole on the routed
+final lane, into ``build/signoff/dar_lane-final`` (where the final top's
+``levels`` and ``power`` checks read it)::
+
+    FAIL  clocks       8 of 10 items passed, 1268 s
+            fail slew/func/TT: 86.651 ps (at most 60), u_read.read_v[13]$_DFF_P_/CLK; 15 of 4644 pins over
+            fail slew/shift/TT: 86.651 ps (at most 60), u_read.read_v[13]$_DFF_P_/CLK; 15 of 4644 pins over
+    PASS  frozen       3 of 3 items passed, 235 s
+    SIGNOFF FAIL dar_lane-final (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+Everything else passes: setup +5.0 ps at SS, hold +10.6 ps at FF (func and
+shift), port skew 43.7 ps, IR drop 0.60%, power 13.6 mW, and the ``[frozen]``
+pins, pin order and outline against the routed base lane (0 changes). The
+record run wrote the final lane's figures to ``runs/signoff.csv``.
+
+The clock slew miss
+~~~~~~~~~~~~~~~~~~~
+
+The 15 pins are the 15 registers of one leaf net. Read from the routed
+database (``6_final.odb``, instance locations in um)::
+
+    net clknet_4_8__leaf_u_read.read_clk iterms 17
+      clkbuf_4_8__f_u_read.read_clk BUFx12_ASAP7_75t_L Y at 19.1 40.1
+      clkload34 INVx1_ASAP7_75t_R A at 18.7 40.4
+      u_read.read_v\[13\]$_DFF_P_ SDFHx1_ASAP7_75t_L CLK at 41.2 8.8
+      u_read.read_u\[55\]$_DFF_P_ SDFHx1_ASAP7_75t_L CLK at 36.5 8.0
+      u_read.read_mip\[1\]$_DFF_P_ SDFHx1_ASAP7_75t_L CLK at 17.3 9.0
+      ... (15 registers, all at y 7.4 to 9.3 um)
+
+The leaf buffer and its dummy load stand 31 um north of every register on
+the net, 32 to 54 um away along the wires. The tree stage's leaf check
+(``flow/tcl/cts_leaves.tcl``) moved 9 of the 15 onto this leaf from leaves
+59 to 65 um away::
+
+    cts: moved u_read.read_v\[13\]$_DFF_P_ from clknet_4_9__leaf_u_read.read_clk (64.7 um) to clknet_4_8__leaf_u_read.read_clk (53.9 um)
+    cts: moved u_read.read_mip\[1\]$_DFF_P_ from clknet_4_1__leaf_u_read.read_clk (62.6 um) to clknet_4_8__leaf_u_read.read_clk (32.1 um)
+
+The check moves a register that is more than its reach (30 um) from its leaf
+to the nearest other leaf of its branch if that is 10 um nearer, and gives it
+a leaf buffer of its own only when no leaf is nearer and it is more than
+twice the reach away. So a register between 30 and 60 um from every leaf
+stays where it is, as the six original registers of this leaf did, and a
+move may end past the reach, as these nine did. A leaf buffer at the
+registers, for any register left past the reach, is the fix that follows
+from this; it is a change at the tree stage of every level, and was not run
+in this session (the final lane's route alone took over two hours). The miss
+stands in ``signoff/pending``. It is the class of the final lane's 85.0 ps
+(51 pins) in ``2026-12-21-closure.rst``, which the leaf split of
+``cts_leaves.tcl`` was written for.
+
+Own checks of both revisions
+----------------------------
+
+``make own-checks`` ran the eight checks one after another, on the base
+databases and then on the final revision with this final lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base revision
+     - Final revision
+   * - ``scan-flush``
+     - PASS: 24 chains, 22,178 of 22,178 flops
+     - PASS: 24 chains, 23,002 of 23,002 flops (1,161 a lane chain)
+   * - ``reset-x``
+     - PASS: 63 control signals known in reset and after release
+     - PASS: 63 signals, on the final RTL
+   * - ``flat-timing``
+     - PASS: func setup +6.1 ps (SS), hold +6.9 ps (FF); shift hold
+       +6.9 ps; 22,190 registers clocked, 0 unclocked
+     - PASS: func setup +1.6 ps (SS), hold +6.9 ps (FF); shift hold
+       +6.9 ps; 23,014 registers clocked, 0 unclocked
+   * - ``check-targets``
+     - PASS, 8 of 8
+     - PASS, 8 of 8: 137,814 cells (ratio 1.178), block SLVT 11.9%
+
+``check-targets`` now measures the final lane as well: free-core utilization
+55.1% (core less SRAM 53.2%), SLVT 12.8%, insertion delay 368.9 / 229.8 ps
+against 365 / 222 ps ±10 ps. The rows of ``signoff/pending`` that waited for
+these measurements (``flat-timing``, ``targets-utilization``,
+``targets-slvt``, ``targets-insertion``) are removed.
+
+Flat timing's final setup margin, +1.6 ps at SS, is small. Its worst path is
+the top's own, from the input ``axi_arready`` to ``u_axi.axi_arvalid``, the
+same path as in the base revision (+6.1 ps). The two reports differ in the
+input's launch clock: ``clock network delay (propagated)`` 518.0 ps in the
+base session and 522.5 ps in the final one; the capture side is 1,383.8 ps
+in both. The top's SDC sets its port budgets at the mean arrival of the
+``clk`` registers (``at_mean_arrival`` in ``constraints/dar_top_func.sdc``),
+and in the flat session that mean includes the lanes' registers, whose final
+tree is later (368.9 against 364.9 ps at SS at the lane). The top's own
+sign-off times the same port against its own registers.

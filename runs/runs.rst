@@ -221,6 +221,31 @@ blank until a run reaches global or detailed routing.
      - 0 before the ECO
      -
      - ``2026-12-21-release.rst``
+   * - 2026-12-21
+     - ``b85437f``
+     - ``dar_lane`` final, delay cells at global route (43 cells, 39
+       endpoints)
+     - routed, GDS; no routed ECO cells needed
+     - +5.0 (flow)
+     - 0
+     - +10.6 (flow)
+     - 0
+     - 0
+     -
+     - ``2026-12-21-final.rst``
+   * - 2026-12-21
+     - ``b85437f``
+     - ``dar_lane`` base, ``dar_desc``, ``dar_top`` base: databases of
+       ``2026-12-21-release.rst``
+     - ``make signoff-dar_top SIGNOFF_FLAGS=--release``: SIGNOFF PASS at all
+       three
+     - +5.3 / +8.8 / +13.0 (sign-off)
+     - 0
+     - +8.4 / +5.5 / +6.0 (sign-off)
+     - 0
+     - 0
+     - 3,700 / 2,432 / 2,102
+     - ``2026-12-21-final.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.

@@ -41,18 +41,18 @@ dar_lane-final,bench_hit_window_end_ns,926
 dar_lane-final,bench_hit_window_start_ns,540
 dar_lane-final,bench_queued_table_fill_cycles,26
 dar_lane-final,bench_table_fill_cycles,14
-dar_lane-final,cell_area_um2,3989.86
+dar_lane-final,cell_area_um2,4016.73
 dar_lane-final,core_area_um2,9112.5
 dar_lane-final,die_area_um2,9598.31
 dar_lane-final,excepted_endpoints,0
 dar_lane-final,exceptions,1
-dar_lane-final,hold_slack_ns,-0.013079
+dar_lane-final,hold_slack_ns,0.010637
 dar_lane-final,period_ns,0.937
-dar_lane-final,power_mw,13.5146
-dar_lane-final,setup_slack_ns,0.00437
+dar_lane-final,power_mw,13.6098
+dar_lane-final,setup_slack_ns,0.005026
 dar_lane-final,synth_cells,20607
 dar_lane-final,timed_endpoints,25263
-dar_lane-final,wire_length_um,174709
+dar_lane-final,wire_length_um,180964
 dar_top-base,bench_hit_latency_cycles,8
 dar_top-base,bench_hit_quads_per_lane_cycle,1
 dar_top-base,bench_hit_window_end_ns,924
