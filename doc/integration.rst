@@ -34,10 +34,15 @@ The final lane is placed with the base lane's committed pin file
 identical pins is the ``[frozen]`` check of the final lane's sign-off
 configuration, ``signoff/dar_lane_final.toml``, which compares the final lane's
 pins and their order on each edge (kinds ``pins`` and ``pin_order``) with the
-base lane's. It passes in the final lane's whole sign-off run
-(``runs/2026-12-21-closure.rst``), and the final top's ``[frozen]`` check
-against the base top passes on netlist, placement, clock tree, pins, outline
-and every routing layer.
+base lane's. It passes, with no change on either item, in the final lane's
+whole sign-off run of ``runs/2026-12-21-final.rst``. The final top's
+``[frozen]`` check against the base top passed on netlist, placement, clock
+tree, pins, outline and every routing layer in ``runs/2026-12-21-closure.rst``
+(FROZEN_TOPFINAL).
+
+The final revision is not signed off yet: the final lane fails the clock slew
+limit on one leaf of its tree (``signoff/pending``). Its abstracts and
+timing figures below are those of that routed lane.
 
 The top's SDC reads the revision from the environment variable ``REV``. Set
 ``REV=final`` when you time the final revision, because with ``REV=base``, the
@@ -211,8 +216,7 @@ same ``T`` within the lanes' tolerance.
 
 The partitions' figures after routing, from the same record: the base lane
 364.9 / 223.7 ps and ``dar_desc`` 317.3 / 195.3 ps (SS / FF). The final lane
-was not routed to the end in that run; in ``runs/2026-12-21-closure.rst`` it
-stood at 366.6 / 223.5 ps. Each lane's registers are budgeted from the lane's
+stands at 368.9 / 229.8 ps (``runs/2026-12-21-final.rst``). Each lane's registers are budgeted from the lane's
 own mean, so the ``quad*`` and ``addr*`` budgets move with each lane's offset
 from ``T``, which was within 9.1 ps at SS at the top's tree stage.
 
@@ -288,15 +292,16 @@ add, so the budget is shared out in the limits files (``ir_drop_pct``).
      - 110.2 mW
    * - ``dar_lane``, each
      - 2% (12.6 mV)
-     - 1.34%
-     - 13.0 mW
+     - 1.34% base, 0.60% final
+     - 12.9 mW base, 13.6 mW final
    * - ``dar_desc``
      - 2% (12.6 mV)
      - 1.47%
      - 54.4 mW
 
 The measured figures come from the sign-off ``ir`` and ``power`` checks of
-the base revision in ``runs/2026-12-21-release.rst``. The top's drop is worst
+the base revision in ``runs/2026-12-21-release.rst``, and of the final lane
+in ``runs/2026-12-21-final.rst``. The top's drop is worst
 over the descriptor partition, where the partition's current runs along its M6
 pins to the nearest M7 via; with the M7 pitch halved from 10.8 µm to 5.4 µm it
 is within the top's 1% (it was 1.61% on VSS at 10.8 µm in
@@ -385,9 +390,9 @@ functional mode.
 
 The lengths come from ``make scan-flush`` on the routed base netlists of
 ``runs/2026-12-21-release.rst``, which traced 22,178 flops through the 24
-chains of the top. The final lane has 206 more flops at synthesis
-(``runs/2026-12-20-final-drop.rst``), and its longer chains have not been
-flushed yet.
+chains of the top. In the final revision each lane chain holds 1,161 flops, and the
+top's 24 chains 23,002 flops in all (``make scan-flush-final`` in
+``runs/2026-12-21-final.rst``); the other chains are unchanged.
 
 Each level stitches its own chains after global placement
 (``flow/tcl/scan_stitch.tcl``), in the following order:

@@ -168,7 +168,44 @@ to the nearest other leaf of its branch if that is 10 um nearer, and gives it
 a leaf buffer of its own only when no leaf is nearer and it is more than
 twice the reach away. So a register between 30 and 60 um from every leaf
 stays where it is, as the six original registers of this leaf did, and a
-move may end past the reach, as these nine did. A leaf buffer at the
+move may end past the reach, as these nine did.
+
+A count on the routed databases (registers more than 30 um from their leaf
+driver, Manhattan, by an ``openroad`` session on each ``6_final.odb``) shows
+how rare this is: 6 registers on 2 leaves of the base lane (at most
+35.7 um), 3 on 1 leaf of ``dar_desc`` (41.0 um), and 21 on 3 leaves of the
+final lane, 15 of them on this leaf (53.4 um) and the rest within 33.3 um.
+Only the 53 um leaf breaks the limit.
+
+A trial of that fix ran in a scratch build folder, outside ``make`` and with
+a changed copy of the hook scripts that is not committed: the final lane's
+placed database of this build, the committed tree and global route settings,
+and ``cts_leaves.tcl`` changed so that a register past the reach moves only to
+a leaf within the reach, and the registers of one leaf that no leaf reaches
+get one new leaf buffer at their centre, fed by the leaf's parent net. It
+moved 52 registers (60 in the committed run) and gave 21 registers on 5
+leaves a buffer of their own::
+
+    cts: gave 7 registers past the reach of clknet_4_9__leaf_u_read.read_clk the leaf buffer clkbuf_reach_3_clknet_4_9__leaf_u_read_read_clk
+    cts: gave 6 registers past the reach of clknet_4_8__leaf_u_read.read_clk the leaf buffer clkbuf_reach_4_clknet_4_8__leaf_u_read_read_clk
+    cts: insertion delay 362.9 ps slow, 212.8 ps fast, with 2 pad buffers
+
+At its global route, the same count gives no register more than 30 um from
+its leaf (21 on 3 leaves, up to 53.4 um, in the committed run's global
+route), and the stage summary reads::
+
+    dar_lane final after grt, mode func
+    slow: setup WNS 5.1 ps, TNS 0.0 ps; hold WNS 29.8 ps, TNS 0.0 ps
+    fast: setup WNS 42.9 ps, TNS 0.0 ps; hold WNS 15.0 ps, TNS 0.0 ps
+    clk slow: 4644 registers, insertion mean 415.6 ps, min 359.9 ps, max 455.9 ps
+
+(``grt_hold.tcl`` needed one cell there.) The mean arrival at global route is
+6.8 ps later than in the committed run (408.8 ps), which the routed stage's
+insertion trim has to take up. The trial was not routed, so its routed clock
+slew is not known. The change belongs in ``cts_leaves.tcl``, which every
+level's tree stage reads, so with it ``make`` builds every level again from
+its tree, and the base revision has to be signed off again on those
+databases. A leaf buffer at the
 registers, for any register left past the reach, is the fix that follows
 from this; it is a change at the tree stage of every level, and was not run
 in this session (the final lane's route alone took over two hours). The miss

@@ -225,13 +225,14 @@ blank until a run reaches global or detailed routing.
      - ``b85437f``
      - ``dar_lane`` final, delay cells at global route (43 cells, 39
        endpoints)
-     - routed, GDS; no routed ECO cells needed
-     - +5.0 (flow)
+     - routed, GDS; no routed ECO cells needed; record run: SIGNOFF FAIL
+       on ``clocks`` only (86.7 ps slew on one leaf)
+     - +5.0 (sign-off)
      - 0
-     - +10.6 (flow)
+     - +10.6 (sign-off)
      - 0
      - 0
-     -
+     - 4,017
      - ``2026-12-21-final.rst``
    * - 2026-12-21
      - ``b85437f``
