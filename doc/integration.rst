@@ -38,7 +38,7 @@ base lane's. It passes, with no change on either item, in the final lane's
 whole sign-off run of ``runs/2026-12-21-final.rst``. The final top's
 ``[frozen]`` check against the base top passed on netlist, placement, clock
 tree, pins, outline and every routing layer in ``runs/2026-12-21-closure.rst``
-(FROZEN_TOPFINAL).
+(the run of this build was in progress when this was written).
 
 The final revision is not signed off yet: the final lane fails the clock slew
 limit on one leaf of its tree (``signoff/pending``). Its abstracts and
