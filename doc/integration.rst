@@ -37,8 +37,8 @@ pins and their order on each edge (kinds ``pins`` and ``pin_order``) with the
 base lane's. It passes, with no change on either item, in the final lane's
 whole sign-off run of ``runs/2026-12-21-final.rst``. The final top's
 ``[frozen]`` check against the base top passed on netlist, placement, clock
-tree, pins, outline and every routing layer in ``runs/2026-12-21-closure.rst``
-(the run of this build was in progress when this was written).
+tree, pins, outline and every routing layer, with 18 of 18 items, in the
+final top's whole sign-off run of ``runs/2026-12-21-final.rst``.
 
 The final revision is not signed off yet: the final lane fails the clock slew
 limit on one leaf of its tree (``signoff/pending``). Its abstracts and

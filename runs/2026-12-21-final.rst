@@ -213,6 +213,37 @@ stands in ``signoff/pending``. It is the class of the final lane's 85.0 ps
 (51 pins) in ``2026-12-21-closure.rst``, which the leaf split of
 ``cts_leaves.tcl`` was written for.
 
+Sign-off of the final top
+-------------------------
+
+``make build-dar_top_final`` dropped the final lane into the routed base top
+(``dropin.tcl`` and the GDS merge, under a minute; nothing of the top was
+built again). A first ``--release`` run was stopped after ten minutes: its
+``slack`` failed only on the pending row ``dar_top_final:slack``, under which
+nothing failed any more, and its ``power`` check found no report of the final
+lane where it reads one (``build/signoff/dar_lane-final/report.json``), since
+the final lane's record run was then writing to another folder. The row was
+removed and the final lane's record run started again into that folder. The
+whole ``--record`` run on ``0364271``, about 100 minutes at 4 threads, most of
+it DRC::
+
+    PASS  frozen       18 of 18 items passed, 115 s
+    PASS  slack        30 of 30 items passed, 144 s
+    PASS  drc          3 of 3 items passed, 6064 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail dar_lane: build/signoff/dar_lane-final/report.json says FAIL
+    SIGNOFF FAIL dar_top-final (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+So the final top fails only because the final lane is not signed off. Setup
++13.0 ps at SS and hold +5.3 ps at FF in func and shift (the base top reads
++6.0 ps with the base lane's views; the worst hold path was not read),
+port skew 21.4 ps, clock slew 26.2 ps, IR drop 0.89%, power 112.9 mW, and the
+``[frozen]`` netlist, placement, clock tree, pins, outline and layers M1 to
+M7 against the routed base top (18 items). The pending row
+``dar_top_final:levels`` was added while the run went on, after it had read
+the list, so the run reports a failure, not an open item. The record run wrote
+the final top's figures to ``runs/signoff.csv``.
+
 Own checks of both revisions
 ----------------------------
 

@@ -247,6 +247,18 @@ blank until a run reaches global or detailed routing.
      - 0
      - 3,700 / 2,432 / 2,102
      - ``2026-12-21-final.rst``
+   * - 2026-12-21
+     - ``0364271``
+     - ``dar_top`` final: the base top with the final lane dropped in
+     - drop-in, GDS; record run: SIGNOFF FAIL on ``levels`` only (29
+       passed)
+     - +13.0 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 2,102
+     - ``2026-12-21-final.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.

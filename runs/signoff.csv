@@ -78,15 +78,16 @@ dar_top-final,bench_hit_window_end_ns,924
 dar_top-final,bench_hit_window_start_ns,539
 dar_top-final,bench_queued_table_fill_cycles,26
 dar_top-final,bench_table_fill_cycles,14
-dar_top-final,cell_area_um2,2093.78
+dar_top-final,cell_area_um2,2101.68
 dar_top-final,core_area_um2,72443.2
 dar_top-final,die_area_um2,73678.8
 dar_top-final,excepted_endpoints,624
 dar_top-final,exceptions,18
-dar_top-final,hold_slack_ns,-0.05994
+dar_top-final,hold_slack_ns,0.005276
 dar_top-final,max_delays_ns,0.937
 dar_top-final,period_ns,0.937
-dar_top-final,setup_slack_ns,0.014462
+dar_top-final,power_mw,112.889
+dar_top-final,setup_slack_ns,0.012961
 dar_top-final,synth_cells,11940
 dar_top-final,timed_endpoints,15110
-dar_top-final,wire_length_um,131217
+dar_top-final,wire_length_um,131734
