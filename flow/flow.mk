@@ -61,6 +61,11 @@ CTS_LEVEL_dar_desc = CTS_INSERTION_TARGET=$(firstword $(DESC_INSERTION)) CTS_INN
 	CTS_PORT_BALANCE=$(FLOW_DIR)/tcl/cts_port_balance.tcl CTS_PORT_TOLERANCE=25
 # Scripts that only one level's tree reads
 CTS_EXTRA_dar_desc = $(FLOW_DIR)/tcl/cts_port_balance.tcl
+# The final lane brings every register within CTS_LEAF_REACH of its leaf before the tree repair (cts_reach.tcl):
+# its first routed run had 15 registers 32 to 54 um from one leaf buffer and 86.7 ps of clock slew at TT. The
+# signed-off base levels had none past 41 um and keep their tree stage as it was.
+CTS_LEVEL_dar_lane_final = POST_CTS_TCL=$(FLOW_DIR)/tcl/cts_reach.tcl
+CTS_EXTRA_dar_lane_final = $(FLOW_DIR)/tcl/cts_reach.tcl
 CTS_LEVEL_dar_top = CTS_TRUNK_PINS='dar_* clk' CTS_TRUNK_CELL=BUFx16f_ASAP7_75t_L CTS_TRUNK_SPACING=80 \
 	CTS_PARTITION_INSERTION='dar_lane $(LANE_INSERTION) dar_desc $(DESC_INSERTION)'
 
@@ -160,9 +165,10 @@ $(1)-place: $$($(1)_REP)/place_summary.txt
 	@cat $$< $$($(1)_REP)/place_summary_shift.txt
 
 # Clock tree with the SRAM clock pins on the register tree, then setup and hold repair against the built tree
-$$($(1)_RES)/4_cts.odb: $$($(1)_RES)/3_place.odb $(CTS_TCL) $(CTS_EXTRA_$(2)) $(INSERTION_STAMP)
+$$($(1)_RES)/4_cts.odb: $$($(1)_RES)/3_place.odb $(CTS_TCL) $(CTS_EXTRA_$(2)) $(CTS_EXTRA_$(2)_$(3)) \
+		$(INSERTION_STAMP)
 	rm -f $$($(1)_RES)/4_* $$($(1)_RES)/5_* $$($(1)_RES)/6_*
-	$$($(1)_ORFS) $(CTS_SETTINGS) $(CTS_LEVEL_$(2)) CTS_SRAM_REACH=$(CTS_SRAM_REACH_$(2)) \
+	$$($(1)_ORFS) $(CTS_SETTINGS) $(CTS_LEVEL_$(2)) $(CTS_LEVEL_$(2)_$(3)) CTS_SRAM_REACH=$(CTS_SRAM_REACH_$(2)) \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc do-4_1_cts do-4_cts
 
 .PHONY: $(1)-cts
