@@ -84,6 +84,12 @@ GRT_SETTINGS = $(REPAIR_SETTINGS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_prepa
 GRT_LEVEL_dar_lane_final = POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_hold.tcl GRT_HOLD_MARGIN_PS=15 GRT_HOLD_SETUP_PS=20
 GRT_EXTRA_dar_lane_final = $(FLOW_DIR)/tcl/grt_hold.tcl
 
+# Port skew trim on the routed database for one level only (eco_port_skew.tcl): in the final lane, one branch of
+# eight leaves came 46.5 to 50.9 ps before the mean register arrival at SS, past sign-off's 46.85 ps on port
+# registers. Leaves whose earliest register is more than the tolerance (ps) early get an RVT leaf buffer.
+ECO_PORT_TOLERANCE_dar_lane_final = 40
+ECO_EXTRA_dar_lane_final = $(FLOW_DIR)/tcl/eco_port_skew.tcl
+
 ROUTE_SETTINGS =
 
 # Stages of one level: $(1) short name, $(2) design, $(3) revision, $(4) views of the hardened partitions
@@ -196,10 +202,14 @@ $$($(1)_RES)/6_1_routed.odb: $$($(1)_RES)/5_1_grt.odb
 # timing reads hold inside a partition a few ps worse than the partition's own run, whose clock port has an
 # ideal edge.
 $$($(1)_RES)/6_final.gds: $$($(1)_RES)/6_1_routed.odb $(FLOW_DIR)/tcl/eco_repair.tcl $(FLOW_DIR)/tcl/eco_apply.tcl \
-		$(FLOW_DIR)/tcl/eco_trim.tcl $(FLOW_DIR)/tcl/eco_hold.tcl $(FLOW_DIR)/tcl/clock_tools.tcl
+		$(FLOW_DIR)/tcl/eco_trim.tcl $(FLOW_DIR)/tcl/eco_hold.tcl $(FLOW_DIR)/tcl/clock_tools.tcl \
+		$(ECO_EXTRA_$(2)_$(3))
 	rm -f $$($(1)_RES)/6_final* $$($(1)_RES)/6_1_merged.gds $$($(1)_RES)/6_eco_trim.txt
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc CTS_ROOT_PORT=clk $(CTS_LEVEL_$(2))
+	$(if $(ECO_PORT_TOLERANCE_$(2)_$(3)),$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_port_skew.tcl \
+		RUN_LOG_NAME_STEM=6_eco_port FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc CTS_ROOT_PORT=clk \
+		ECO_PORT_TOLERANCE=$(ECO_PORT_TOLERANCE_$(2)_$(3)))
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply
