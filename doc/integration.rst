@@ -35,14 +35,17 @@ identical pins is the ``[frozen]`` check of the final lane's sign-off
 configuration, ``signoff/dar_lane_final.toml``, which compares the final lane's
 pins and their order on each edge (kinds ``pins`` and ``pin_order``) with the
 base lane's. It passes, with no change on either item, in the final lane's
-whole sign-off run of ``runs/2026-12-21-final.rst``. The final top's
-``[frozen]`` check against the base top passed on netlist, placement, clock
-tree, pins, outline and every routing layer, with 18 of 18 items, in the
-final top's whole sign-off run of ``runs/2026-12-21-final.rst``.
+whole ``--release`` sign-off run of ``runs/2026-12-22-release.rst``. The
+final top's ``[frozen]`` check against the base top passed on netlist,
+placement, clock tree, pins, outline and every routing layer, with 18 of 18
+items, in the final top's whole sign-off runs of ``runs/2026-12-21-final.rst``
+and ``runs/2026-12-22-release.rst``.
 
-The final revision is not signed off yet: the final lane fails the clock slew
-limit on one leaf of its tree (``signoff/pending``). Its abstracts and
-timing figures below are those of that routed lane.
+Both revisions are signed off: every configuration passed ``signoff run
+--release`` (``runs/2026-12-22-release.rst``). The final lane's clock
+arrives about 10 ps later than the base lane's, outside the lanes' ±10 ps
+insertion target at FF (below); in the final top this leaves +2.2 ps of hold
+at FF on the lane inputs (+6.0 ps in the base top).
 
 The top's SDC reads the revision from the environment variable ``REV``. Set
 ``REV=final`` when you time the final revision, because with ``REV=base``, the
@@ -216,7 +219,9 @@ same ``T`` within the lanes' tolerance.
 
 The partitions' figures after routing, from the same record: the base lane
 364.9 / 223.7 ps and ``dar_desc`` 317.3 / 195.3 ps (SS / FF). The final lane
-stands at 368.9 / 229.8 ps (``runs/2026-12-21-final.rst``). Each lane's registers are budgeted from the lane's
+stands at 375.0 / 234.8 ps (``runs/2026-12-22-release.rst``), 10.1 / 11.1 ps
+later than the base lane, outside the lanes' ±10 ps target at FF: time the
+final revision's ``quad*`` and ``addr*`` paths with that offset. Each lane's registers are budgeted from the lane's
 own mean, so the ``quad*`` and ``addr*`` budgets move with each lane's offset
 from ``T``, which was within 9.1 ps at SS at the top's tree stage.
 
@@ -292,7 +297,7 @@ add, so the budget is shared out in the limits files (``ir_drop_pct``).
      - 110.2 mW
    * - ``dar_lane``, each
      - 2% (12.6 mV)
-     - 1.34% base, 0.60% final
+     - 1.34% base, 1.03% final
      - 12.9 mW base, 13.6 mW final
    * - ``dar_desc``
      - 2% (12.6 mV)
@@ -301,7 +306,7 @@ add, so the budget is shared out in the limits files (``ir_drop_pct``).
 
 The measured figures come from the sign-off ``ir`` and ``power`` checks of
 the base revision in ``runs/2026-12-21-release.rst``, and of the final lane
-in ``runs/2026-12-21-final.rst``. The top's drop is worst
+in ``runs/2026-12-22-release.rst``. The top's drop is worst
 over the descriptor partition, where the partition's current runs along its M6
 pins to the nearest M7 via; with the M7 pitch halved from 10.8 µm to 5.4 µm it
 is within the top's 1% (it was 1.61% on VSS at 10.8 µm in
@@ -392,7 +397,7 @@ The lengths come from ``make scan-flush`` on the routed base netlists of
 ``runs/2026-12-21-release.rst``, which traced 22,178 flops through the 24
 chains of the top. In the final revision each lane chain holds 1,161 flops, and the
 top's 24 chains 23,002 flops in all (``make scan-flush-final`` in
-``runs/2026-12-21-final.rst``); the other chains are unchanged.
+``runs/2026-12-22-release.rst``); the other chains are unchanged.
 
 Each level stitches its own chains after global placement
 (``flow/tcl/scan_stitch.tcl``), in the following order:

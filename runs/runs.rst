@@ -259,6 +259,45 @@ blank until a run reaches global or detailed routing.
      - 0
      - 2,102
      - ``2026-12-21-final.rst``
+   * - 2026-12-22
+     - ``d2f82a4``
+     - ``dar_lane`` base, ``dar_desc``, ``dar_top`` base: databases of
+       ``2026-12-21-release.rst``
+     - ``make -j2 signoff-dar_top SIGNOFF_FLAGS=--release``: SIGNOFF PASS
+       at all three
+     - +5.3 / +8.8 / +13.0 (sign-off)
+     - 0
+     - +8.4 / +5.5 / +6.0 (sign-off)
+     - 0
+     - 0
+     - 3,700 / 2,432 / 2,102
+     - ``2026-12-22-release.rst``
+   * - 2026-12-22
+     - ``6665829``, ``c044e74``
+     - ``dar_lane`` final, leaf reach at the tree stage (52 registers moved,
+       21 on 5 new leaf buffers), 1 delay cell at global route, 8 RVT leaf
+       buffers on the routed database
+     - routed, GDS; ``--release``: SIGNOFF FAIL on port skew before the
+       routed RVT swaps (``d2f82a4``), SIGNOFF PASS after (``c044e74``)
+     - +3.6 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 4,001
+     - ``2026-12-22-release.rst``
+   * - 2026-12-22
+     - ``c044e74``
+     - ``dar_top`` final: the base top with this final lane dropped in
+     - drop-in, GDS; ``--release``: SIGNOFF FAIL (started before the final
+       lane's report existed: power, ir, levels), then SIGNOFF PASS
+     - +13.0 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 2,102
+     - ``2026-12-22-release.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.
