@@ -259,7 +259,7 @@ report among their inputs, stopped on it::
 
     ERROR power        0 of 1 items passed, 536 s
             error run: macro.report: there is no file build/signoff/dar_lane-final/report.json
-    PASS  frozen       18 of 18 items passed
+    PASS  frozen       18 of 18 items passed, 127 s
     PASS  drc          3 of 3 items passed, 3118 s
     FAIL  record       19 of 20 items passed, 0 s
             fail measured: 1 recorded figures were not measured: power_mw
@@ -289,9 +289,10 @@ reading PASS in the final lane's and ``dar_desc``'s reports.
 
 The worst hold path of the final top, +2.2 ps at FF (+5.3 ps with the
 previous final lane, +6.0 ps in the base top), is the top's input
-``quad1_u[21]`` into the lane pin ``u_lane1/quad_u[21]``: the lane's Liberty
-carries its later clock into the hold check at its inputs. It passes, with
-less margin than in the base revision.
+``quad1_u[21]`` into the lane pin ``u_lane1/quad_u[21]``, whose hold check
+comes from the final lane's Liberty; the later lane tree is the likely cause,
+but the path's lane side was not read. It passes, with less margin than in
+the base revision.
 
 
 Own checks of both revisions
