@@ -44,8 +44,9 @@ and ``runs/2026-12-22-release.rst``.
 Both revisions are signed off: every configuration passed ``signoff run
 --release`` (``runs/2026-12-22-release.rst``). The final lane's clock
 arrives about 10 ps later than the base lane's, outside the lanes' ±10 ps
-insertion target at FF (below); in the final top this leaves +2.2 ps of hold
-at FF on the lane inputs (+6.0 ps in the base top).
+insertion target at FF (below). The final top's worst hold is +2.2 ps at FF,
+from the top's input ``quad1_u[21]`` into a lane input (+6.0 ps in the base
+top).
 
 The top's SDC reads the revision from the environment variable ``REV``. Set
 ``REV=final`` when you time the final revision, because with ``REV=base``, the
