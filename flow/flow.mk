@@ -88,7 +88,10 @@ GRT_EXTRA_dar_lane_final = $(FLOW_DIR)/tcl/grt_hold.tcl
 # eight leaves came 46.5 to 50.9 ps before the mean register arrival at SS, past sign-off's 46.85 ps on port
 # registers. Leaves whose earliest register is more than the tolerance (ps) early get an RVT leaf buffer.
 ECO_PORT_TOLERANCE_dar_lane_final = 40
-ECO_EXTRA_dar_lane_final = $(FLOW_DIR)/tcl/eco_port_skew.tcl
+# Insertion-delay trim by cuts of the routed tree for one level only (eco_cut_trim.tcl): the final lane's routed
+# tree came out 375.0 ps slow and 234.8 ps fast with both root buffers SLVT already, past its fast target.
+ECO_CUT_TARGETS_dar_lane_final = $(LANE_INSERTION)
+ECO_EXTRA_dar_lane_final = $(addprefix $(FLOW_DIR)/tcl/,eco_session.tcl eco_cut_trim.tcl eco_port_skew.tcl)
 
 ROUTE_SETTINGS =
 
@@ -207,6 +210,9 @@ $$($(1)_RES)/6_final.gds: $$($(1)_RES)/6_1_routed.odb $(FLOW_DIR)/tcl/eco_repair
 	rm -f $$($(1)_RES)/6_final* $$($(1)_RES)/6_1_merged.gds $$($(1)_RES)/6_eco_trim.txt
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc CTS_ROOT_PORT=clk $(CTS_LEVEL_$(2))
+	$(if $(ECO_CUT_TARGETS_$(2)_$(3)),$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_cut_trim.tcl \
+		RUN_LOG_NAME_STEM=6_eco_cut FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc CTS_ROOT_PORT=clk \
+		ECO_CUT_TARGETS='$(ECO_CUT_TARGETS_$(2)_$(3))')
 	$(if $(ECO_PORT_TOLERANCE_$(2)_$(3)),$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_port_skew.tcl \
 		RUN_LOG_NAME_STEM=6_eco_port FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc CTS_ROOT_PORT=clk \
 		ECO_PORT_TOLERANCE=$(ECO_PORT_TOLERANCE_$(2)_$(3)))

@@ -9,38 +9,9 @@
 # reported: its buffer is the fastest flavour of the tree already.
 # In the final lane's first routed run of the leaf-reach tree, the eight leaves of one branch of clk_regs arrived
 # 46.5 to 50.9 ps before the mean at SS, and sign-off failed port skew on 16 of 831 port registers.
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_1_routed.odb
-set block [ord::get_db_block]
 set tolerance $::env(ECO_PORT_TOLERANCE)
-
-# The insertion-delay trim first, as eco_repair.tcl applies it
-set trim_file $::env(RESULTS_DIR)/6_eco_trim.txt
-set trims {}
-if {[file exists $trim_file]} {
-  set handle [open $trim_file]
-  while {[gets $handle line] >= 0} {
-    lassign $line name master_name
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master_name]
-    lappend trims $line
-  }
-  close $handle
-}
-
-# Extract the routed wires, then read the constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_eco_port.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-source [file dirname [info script]]/clock_tools.tcl
+set eco_spef 6_eco_port.spef
+source [file dirname [info script]]/eco_session.tcl
 
 # The mean slow arrival of all registers (ps), and the earliest register of each leaf net, by leaf net
 proc port_leaf_arrivals {} {
