@@ -41,18 +41,18 @@ dar_lane-final,bench_hit_window_end_ns,926
 dar_lane-final,bench_hit_window_start_ns,540
 dar_lane-final,bench_queued_table_fill_cycles,26
 dar_lane-final,bench_table_fill_cycles,14
-dar_lane-final,cell_area_um2,4016.73
+dar_lane-final,cell_area_um2,4001.03
 dar_lane-final,core_area_um2,9112.5
 dar_lane-final,die_area_um2,9598.31
 dar_lane-final,excepted_endpoints,0
 dar_lane-final,exceptions,1
-dar_lane-final,hold_slack_ns,0.010637
+dar_lane-final,hold_slack_ns,0.009324
 dar_lane-final,period_ns,0.937
-dar_lane-final,power_mw,13.6098
-dar_lane-final,setup_slack_ns,0.005026
+dar_lane-final,power_mw,13.6142
+dar_lane-final,setup_slack_ns,0.003588
 dar_lane-final,synth_cells,20607
 dar_lane-final,timed_endpoints,25263
-dar_lane-final,wire_length_um,180964
+dar_lane-final,wire_length_um,181284
 dar_top-base,bench_hit_latency_cycles,8
 dar_top-base,bench_hit_quads_per_lane_cycle,1
 dar_top-base,bench_hit_window_end_ns,924
@@ -83,10 +83,10 @@ dar_top-final,core_area_um2,72443.2
 dar_top-final,die_area_um2,73678.8
 dar_top-final,excepted_endpoints,624
 dar_top-final,exceptions,18
-dar_top-final,hold_slack_ns,0.005276
+dar_top-final,hold_slack_ns,0.006047
 dar_top-final,max_delays_ns,0.937
 dar_top-final,period_ns,0.937
-dar_top-final,power_mw,112.889
+dar_top-final,power_mw,112.908
 dar_top-final,setup_slack_ns,0.012961
 dar_top-final,synth_cells,11940
 dar_top-final,timed_endpoints,15110
