@@ -110,10 +110,7 @@ $$($(1)_OBJ)/vars.sh: FORCE
 # Fingerprint each stage from its ORFS variables, the files they name and the stage before
 # The clock period file that ORFS derives from the SDC is made first: a fingerprint taken before it existed
 # differed from every later one, so a second make in a new build folder started again from synthesis.
-# The top's synthesis variables name the partitions' LEFs (ADDITIONAL_LEFS), so its fingerprint waits for them
-# ($(4)): taken before they existed, it changed once they did, and the drop-in's make in a new build folder
-# built the whole base top again from synthesis.
-$$($(1)_STAMP)/synth: $$($(1)_OBJ)/vars.sh $(4) FORCE
+$$($(1)_STAMP)/synth: $$($(1)_OBJ)/vars.sh FORCE
 	@mkdir -p $$(dir $$@)
 	@$$($(1)_ORFS) $$($(1)_RES)/clock_period.txt >/dev/null
 	@$(PYTHON) $(FLOW_DIR)/stage_hash.py synth $$< --list $$@.inputs > $$@.new

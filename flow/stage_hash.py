@@ -73,6 +73,15 @@ def main():
 
     # The partition layouts that only the final merge reads count by name in every variable that lists them
     merged = set(values.get("ADDITIONAL_GDS", "").split())
+    # The partitions' abstracts count by name at synthesis, which does not read them (Yosys reads no LEF, and the
+    # partitions are black boxes), and by content from the floorplan on, whose stamp waits for them. Counted by
+    # content at synthesis, the top's fingerprint in an empty build folder was taken before they existed and
+    # changed once they did, so a later make built the whole base top again from synthesis.
+    abstract_dir = values.get("ABSTRACT_DIR", "")
+    if args.stage == "synth" and abstract_dir:
+        prefix = os.path.join(os.path.realpath(abstract_dir), "")
+        merged |= {word for value in values.values() for word in value.split()
+                   if os.path.realpath(word).startswith(prefix)}
 
     digest = hashlib.sha256()
     used = []
