@@ -10,9 +10,9 @@ the L2 over its own AXI4 read port. Inside it, four address lanes
 own and placed as abstracts in the top.
 
 Ports, formats and register fields are specified in the interface
-specification (``doc/interface.rst``) and are not repeated here. No level is
-signed off yet. The README gives the status, and every open item stands in
-``signoff/pending``.
+specification (``doc/interface.rst``) and are not repeated here. The README
+gives the status of each level and names release 1.0, and any open item stands
+in ``signoff/pending``.
 
 Revisions
 ---------
@@ -35,18 +35,18 @@ identical pins is the ``[frozen]`` check of the final lane's sign-off
 configuration, ``signoff/dar_lane_final.toml``, which compares the final lane's
 pins and their order on each edge (kinds ``pins`` and ``pin_order``) with the
 base lane's. It passes, with no change on either item, in the final lane's
-whole ``--release`` sign-off run of ``runs/2026-12-22-release.rst``. The
-final top's ``[frozen]`` check against the base top passed on netlist,
-placement, clock tree, pins, outline and every routing layer, with 18 of 18
-items, in the final top's whole sign-off runs of ``runs/2026-12-21-final.rst``
-and ``runs/2026-12-22-release.rst``.
+whole ``--release`` sign-off run of the release 1.0 run,
+``runs/2026-12-22-clean.rst``. The final top's ``[frozen]`` check against the
+base top passed on netlist, placement, clock tree, pins, outline and every
+routing layer, with 18 of 18 items, in the final top's whole sign-off run of
+the same record.
 
 Both revisions are signed off: every configuration passed ``signoff run
---release`` (``runs/2026-12-22-release.rst``). The final lane's clock
-arrives about 10 ps later than the base lane's, outside the lanes' ±10 ps
-insertion target at FF (below). The final top's worst hold is +2.2 ps at FF,
-from the top's input ``quad1_u[21]`` into a lane input (+6.0 ps in the base
-top).
+--release`` in the release 1.0 run (``runs/2026-12-22-clean.rst``). The final lane's clock arrives 6.0 ps earlier than the
+base lane's at SS and 5.8 ps later at FF, inside the lanes' ±10 ps insertion
+target at both corners (below). The final top's worst hold is +6.0 ps at FF,
+on the top's own ``axi_rid[1]`` to ``u_axi.r_main_id[1]`` path, as in the
+base top.
 
 The top's SDC reads the revision from the environment variable ``REV``. Set
 ``REV=final`` when you time the final revision, because with ``REV=base``, the
@@ -211,7 +211,8 @@ only the partitions' abstracts.
 
 ``T`` is the mean arrival at the top's own ``clk`` registers in the routed base
 top, from the flow's final report on extracted parasitics
-(``runs/2026-12-21-release.rst``), with the constraints' ``BUFx2`` driving
+(``runs/2026-12-21-release.rst``, built again to the same figure in
+``runs/2026-12-22-clean.rst``), with the constraints' ``BUFx2`` driving
 the ``clk`` pin. The top's registers span 442.4 to 483.1 ps at SS and 270.3 to
 299.4 ps at FF. ``pclk`` has a tree of its own and is not balanced to ``clk``.
 Its registers stand at 94.7 ps at SS and 55.2 ps at FF (91.7 to 98.1 ps and
@@ -220,9 +221,10 @@ same ``T`` within the lanes' tolerance.
 
 The partitions' figures after routing, from the same record: the base lane
 364.9 / 223.7 ps and ``dar_desc`` 317.3 / 195.3 ps (SS / FF). The final lane
-stands at 375.0 / 234.8 ps (``runs/2026-12-22-release.rst``), 10.1 / 11.1 ps
-later than the base lane, outside the lanes' ±10 ps target at FF: time the
-final revision's ``quad*`` and ``addr*`` paths with that offset. Each lane's registers are budgeted from the lane's
+stands at 358.9 / 229.5 ps (``runs/2026-12-22-clean.rst``), -6.0 / +5.8 ps
+from the base lane, inside the lanes' ±10 ps target at both corners. Release
+1.0's final lane is the first with this figure: the final lane of
+``c044e74`` stood at 375.0 / 234.8 ps (``runs/2026-12-22-release.rst``). Each lane's registers are budgeted from the lane's
 own mean, so the ``quad*`` and ``addr*`` budgets move with each lane's offset
 from ``T``, which was within 9.1 ps at SS at the top's tree stage.
 
@@ -298,7 +300,7 @@ add, so the budget is shared out in the limits files (``ir_drop_pct``).
      - 110.2 mW
    * - ``dar_lane``, each
      - 2% (12.6 mV)
-     - 1.34% base, 1.03% final
+     - 1.34% base, 1.10% final
      - 12.9 mW base, 13.6 mW final
    * - ``dar_desc``
      - 2% (12.6 mV)
@@ -306,8 +308,7 @@ add, so the budget is shared out in the limits files (``ir_drop_pct``).
      - 54.4 mW
 
 The measured figures come from the sign-off ``ir`` and ``power`` checks of
-the base revision in ``runs/2026-12-21-release.rst``, and of the final lane
-in ``runs/2026-12-22-release.rst``. The top's drop is worst
+both revisions in the release 1.0 run, ``runs/2026-12-22-clean.rst``. The top's drop is worst
 over the descriptor partition, where the partition's current runs along its M6
 pins to the nearest M7 via; with the M7 pitch halved from 10.8 µm to 5.4 µm it
 is within the top's 1% (it was 1.61% on VSS at 10.8 µm in
@@ -398,7 +399,9 @@ The lengths come from ``make scan-flush`` on the routed base netlists of
 ``runs/2026-12-21-release.rst``, which traced 22,178 flops through the 24
 chains of the top. In the final revision each lane chain holds 1,161 flops, and the
 top's 24 chains 23,002 flops in all (``make scan-flush-final`` in
-``runs/2026-12-22-release.rst``); the other chains are unchanged.
+``runs/2026-12-22-release.rst``); the other chains are unchanged. The release
+1.0 run (``runs/2026-12-22-clean.rst``) flushed the same counts in both
+revisions.
 
 Each level stitches its own chains after global placement
 (``flow/tcl/scan_stitch.tcl``), in the following order:

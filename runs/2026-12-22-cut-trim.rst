@@ -5,8 +5,10 @@ This run continues ``2026-12-22-release.rst`` in the same build folder. Only
 the final lane's routed ECO stages were run again, from its routed database
 (``6_1_routed.odb``, not routed again), and the final top dropped in again.
 Threads: 8 for the lane's stages; ``signoff run -j 4`` for the final lane and
-``-j 6`` for the final top. The clean-checkout release run of
-``2026-12-22-clean.rst`` ran beside it, on the commit before this change.
+``-j 6`` for the final top. A clean-checkout release run on the commit
+before this change, ``99f0986``, ran beside it on the same machine; the
+machine was shut down before that run ended, and none of its results were
+kept.
 
 Cause
 -----
@@ -142,8 +144,9 @@ Open
 ----
 
 - These runs are ``--record`` runs in a working build folder, not a
-  ``--release`` run from a clean checkout: release 1.0 (``2026-12-22-clean.rst``)
-  is the commit before this change, with the two misses that this change meets.
+  ``--release`` run from a clean checkout. The clean-checkout run of release
+  1.0, on ``10a17d8`` (this change and its record), is
+  ``2026-12-22-clean.rst``.
 - ``duplicates`` lists the trim-list loop of ``eco_session.tcl`` against the
   same loop in ``eco_repair.tcl``, and ``eco_trim.tcl``'s own session set-up;
   ``eco_repair.tcl`` and ``eco_trim.tcl`` are inputs of every level's routed

@@ -298,6 +298,102 @@ blank until a run reaches global or detailed routing.
      - 0
      - 2,102
      - ``2026-12-22-release.rst``
+   * - 2026-12-22
+     - ``9538c40``
+     - ``dar_lane`` final, cut trim of the routed tree (5 buffers to SLVT):
+       insertion 358.9 / 229.5 ps (was 375.0 / 234.8 ps)
+     - routed ECO from the routed database, GDS; ``--record``: SIGNOFF PASS
+     - +3.6 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 4,001
+     - ``2026-12-22-cut-trim.rst``
+   * - 2026-12-22
+     - ``9538c40``
+     - ``dar_top`` final: the base top with this final lane dropped in
+     - drop-in, GDS; ``--record``: SIGNOFF PASS, DRC and LVS included
+     - +13.0 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0
+     - 2,102
+     - ``2026-12-22-cut-trim.rst``
+   * - 2026-12-22
+     - ``10a17d8``
+     - every level, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+     - stopped in the final top's drop-in (the base top was built again from
+       synthesis); ``dar_desc``, both lanes SIGNOFF PASS; the base top's PASS
+       not counted
+     - as in the rows before
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-22-clean.rst``
+   * - 2026-12-22
+     - ``a20a35e``
+     - ``dar_desc``, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+       (release 1.0)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +8.8 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0
+     - 2,432
+     - ``2026-12-22-clean.rst``
+   * - 2026-12-22
+     - ``a20a35e``
+     - ``dar_lane`` base, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+       (release 1.0)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +5.3 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 3,700
+     - ``2026-12-22-clean.rst``
+   * - 2026-12-22
+     - ``a20a35e``
+     - ``dar_lane`` final, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+       (release 1.0)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +3.6 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 4,001
+     - ``2026-12-22-clean.rst``
+   * - 2026-12-22
+     - ``a20a35e``
+     - ``dar_top`` base, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+       (release 1.0)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +13.0 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0
+     - 2,102
+     - ``2026-12-22-clean.rst``
+   * - 2026-12-22
+     - ``a20a35e``
+     - ``dar_top`` final (drop-in), clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+       (release 1.0)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +13.0 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0
+     - 2,102
+     - ``2026-12-22-clean.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.
