@@ -42,7 +42,17 @@ export TIE_SEPARATION = 5
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/post_gpl.tcl
+export SCAN_STITCH_TCL = $(FLOW_DIR)/tcl/scan_stitch.tcl
+
+# Spare cells for metal-only changes (doc/spec.rst, spare cells): clusters of LVT gates and one scan flop, about
+# 1.3% of the standard-cell area at global placement (the tree and the repairs add 15 to 20% after it, which
+# brings the share near 1.1% of the routed area), each placed cell within 20 um of a cluster
+export SPARES_TCL = $(FLOW_DIR)/tcl/spares.tcl
+export SPARE_SHARE = 0.013
+export SPARE_REACH_UM = 20
+export SPARE_VT = L
+export SPARE_CHANNEL_UM = 12
 export POST_RESIZE_TCL = $(FLOW_DIR)/tcl/place_repair.tcl
 export PORT_BUFFERS_TCL = $(FLOW_DIR)/tcl/port_buffers.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L

@@ -363,6 +363,7 @@ route: lane-route desc-route top-route
 CI_LEGAL_ODB := $(BUILD_DIR)/ci/dar_lane-gpl-legal.odb
 CI_BAD_ODB := $(BUILD_DIR)/ci/dar_lane-rotated.odb
 CI_BAD_SDC := $(BUILD_DIR)/ci/dar_lane-unmatched.sdc
+CI_SPARE_BAD_ODB := $(BUILD_DIR)/ci/dar_lane-spare-bad.odb
 
 .PHONY: ci-lane-gpl
 ci-lane-gpl: lane-gpl
@@ -377,6 +378,16 @@ ci-lane-gpl: lane-gpl
 	else echo "ci-lane-gpl: the check failed the unmatched constraint, as it must"; fi
 	$(lane_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_plan.py RUN_LOG_NAME_STEM=check_plan_gpl \
 		CHECK_ODB=$(CI_LEGAL_ODB)
+	$(lane_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/spare_bad.tcl RUN_LOG_NAME_STEM=spare_bad \
+		CHECK_ODB=$(CI_LEGAL_ODB) BAD_ODB=$(CI_SPARE_BAD_ODB)
+	@if $(lane_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/check_gpl.tcl RUN_LOG_NAME_STEM=check_gpl_spare_bad \
+		CHECK_ODB=$(CI_SPARE_BAD_ODB) >/dev/null 2>&1; then \
+		echo "ci-lane-gpl: the check passed a design flop with its clock tied like a spare"; exit 1; \
+	else echo "ci-lane-gpl: the check failed a design flop with its clock tied like a spare, as it must"; fi
+	@if $(lane_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_plan.py RUN_LOG_NAME_STEM=check_plan_spare_bad \
+		CHECK_ODB=$(CI_SPARE_BAD_ODB) >/dev/null 2>&1; then \
+		echo "ci-lane-gpl: the plan check passed a chained flop named as a spare"; exit 1; \
+	else echo "ci-lane-gpl: the plan check failed a chained flop named as a spare, as it must"; fi
 	$(lane_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/rotate_macro.tcl RUN_LOG_NAME_STEM=rotate_macro \
 		CHECK_ODB=$(CI_LEGAL_ODB) BAD_ODB=$(CI_BAD_ODB)
 	@if $(lane_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_plan.py RUN_LOG_NAME_STEM=check_plan_bad \

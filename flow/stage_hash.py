@@ -23,6 +23,12 @@ PROJECT_STAGES = {
     "SRAM_MACROS": "synth",
     "SCAN_CHAINS": "place",
     "SCAN_SYNC_FIRST_STAGE": "place",
+    "SCAN_STITCH_TCL": "place",
+    "SPARES_TCL": "place",
+    "SPARE_SHARE": "place",
+    "SPARE_REACH_UM": "place",
+    "SPARE_VT": "place",
+    "SPARE_CHANNEL_UM": "place",
     "SHIFT_SDC": "report",
     "TYPICAL_LIB_FILES": "report",
 }

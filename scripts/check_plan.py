@@ -23,6 +23,8 @@ SIDES = {
 # clock tree, hold cells or late repair, which add 10 to 17%, so the base lane sits near 44% and dar_desc near 50%.
 UTILIZATION_RANGE = (0.40, 0.60)
 BASE_NAME = re.compile(r"^(.*?)(\[(\d+)\])?$")
+# Spare cells for metal-only changes (flow/tcl/spares.tcl), counted apart from the design's cells
+SPARE_NAME = re.compile(r"^spare_\d+_")
 
 failures = []
 
@@ -53,7 +55,7 @@ def pin_side(box, die):
 def check_utilization(block, level):
     core = box_um(block.getCoreArea(), block)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    cells = macros = keepout = 0.0
+    cells = macros = keepout = spares = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         area = microns(master.getWidth(), block) * microns(master.getHeight(), block)
@@ -63,9 +65,11 @@ def check_utilization(block, level):
                 (microns(master.getHeight(), block) + 2 * floorplan.HALO) - area
         elif not master.isFiller():
             cells += area
+            if SPARE_NAME.match(inst.getName()):
+                spares += area
     free = core_area - macros - keepout
     utilization = cells / free if free > 0 else 1.0
-    detail = f"{100 * utilization:.1f}% of {free:.0f} um2 free core ({cells:.0f} um2 of cells)"
+    detail = f"{100 * utilization:.1f}% of {free:.0f} um2 free core ({cells:.0f} um2 of cells, {spares:.1f} of them spares)"
     if level == "dar_top":
         report(utilization < UTILIZATION_RANGE[1], "utilization", detail)
     else:
@@ -235,9 +239,30 @@ def check_scan(block):
         broken = [c[0] for c in through if c[3] is None]
         report(not broken, "partition chains", f"{len(through)} pass through partitions" +
                (f", broken: {broken}" if broken else ""))
-    scan_flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
+    all_scan = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
+    scan_flops = [i for i in all_scan if not SPARE_NAME.match(i.getName())]
+    spare_flops = [i for i in all_scan if SPARE_NAME.match(i.getName())]
+    on_chains = {name for c in chains for name in c[1]}
     stitched = sum(len(c[1]) for c in own)
-    report(stitched == len(scan_flops), "flops on chains", f"{stitched} of {len(scan_flops)} scan flops")
+    stitched_design = sum(1 for c in own for name in c[1] if not SPARE_NAME.match(name))
+    report(stitched_design == len(scan_flops) and stitched == stitched_design, "flops on chains",
+           f"{stitched_design} of {len(scan_flops)} design scan flops, {stitched - stitched_design} spares")
+
+    # Spare flops stay off the chains with every input, the clock among them, on a tie cell
+    loose = []
+    for inst in spare_flops:
+        for iterm in inst.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            net = iterm.getNet()
+            drivers = [d.getInst().getMaster().getName() for d in (net.getITerms() if net else [])
+                       if d.isOutputSignal()]
+            if not drivers or not drivers[0].startswith("TIELO"):
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    off = [i.getName() for i in spare_flops if i.getName() not in on_chains]
+    report(len(off) == len(spare_flops) and not loose, "spare flops",
+           f"{len(spare_flops)} spare scan flops, {len(off)} off the chains, {len(loose)} inputs not tied low" +
+           (f", such as {loose[:3]}" if loose else ""))
     plain = [i.getName() for i in block.getInsts() if i.getMaster().isSequential() and not i.getMaster().isBlock()
              and not i.getMaster().getName().startswith(("SDFH", "ICG"))]
     report(not plain, "non-scan flops", f"{len(plain)}" + (f", such as {plain[:3]}" if plain else ""))

@@ -38,5 +38,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+# The top's logic stands in thin strips, where a 20 um reach would need twice the spare area of the partitions
+export SPARE_REACH_UM = 25
 export SCAN_CHAINS = clk {20 21 22} pclk {23}
 export SCAN_SYNC_FIRST_STAGE = {u_[a-z_]*sync[a-z_]*\.stage1}

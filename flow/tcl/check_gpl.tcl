@@ -3,7 +3,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+# CHECK_ODB, when given, names another database (the negative tests' copies)
+if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
+  read_db $::env(CHECK_ODB)
+} else {
+  read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failed {}
@@ -24,13 +29,34 @@ if {[llength [all_clocks]] == 0} {
 # Find unconstrained endpoints and other setup faults
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+# Spare flops (spare_<cluster>_flop<k>, flow/tcl/spares.tcl) have their clock pins tied low and are counted
+# apart: a warning fails unless every pin that it lists is such a clock pin.
 with_output_to_variable setup_report { check_setup -verbose }
 puts $setup_report
+set warnings {}
 foreach line [split $setup_report "\n"] {
   if {[regexp {^Warning: (.*)$} $line -> message]} {
-    lappend failed "setup: $message"
+    lappend warnings [list $message {}]
+  } elseif {[llength $warnings] && [regexp {^\s*(\S+)\s*$} $line -> pin]} {
+    lset warnings end 1 [concat [lindex $warnings end 1] [list $pin]]
   }
 }
+set spare_clocks 0
+foreach warning $warnings {
+  lassign $warning message pins
+  set design_pins {}
+  foreach pin $pins {
+    if {![regexp {^spare_\d+_flop\d+/CLK$} $pin]} {
+      lappend design_pins $pin
+    }
+  }
+  if {[string match "*unclocked register*" $message] && [llength $pins] && ![llength $design_pins]} {
+    incr spare_clocks [llength $pins]
+    continue
+  }
+  lappend failed "setup: $message ([llength $design_pins] design pins, such as [lrange $design_pins 0 2])"
+}
+puts "check_gpl: $spare_clocks spare flop clock pins tied low, counted apart"
 with_output_to_variable unconstrained { report_checks -unconstrained -format end -group_path_count 20 }
 set loose [regexp -all -line {\(unconstrained\)|unconstrained} $unconstrained]
 puts "check_gpl: report_checks -unconstrained lists $loose unconstrained paths"

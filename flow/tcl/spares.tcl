@@ -1,0 +1,364 @@
+# Spare cells for metal-only changes, after global placement and the scan stitch
+#
+# Clusters of spare gates and one spare scan flop are set FIXED on the rows, spread over the level's logic region
+# so that every placed cell has a cluster within SPARE_REACH_UM. The cluster count is the larger of what the
+# reach needs and SPARE_SHARE of the standard-cell area. Every input, the flop's clock, data, scan input and scan
+# enable among them, is tied low through the cluster's own tie cell; outputs are left open. The gates and the tie
+# cell are dont_touch. The flop is left free, since a dont_touch flop stops the tree builder; its clock pin is on
+# the tie net, so the tree builder and the scan stitch never see it. Names: spare_<cluster>_<kind><index>, the tie
+# cell spare_<cluster>_tielo and its net spare_<cluster>_tie (flow/spare_cells.py and the checks find them so).
+#
+# Settings: SPARE_SHARE (area fraction), SPARE_REACH_UM, SPARE_VT (cell flavour suffix), SPARE_CHANNEL_UM (a gap
+# narrower than this between two macros or partitions is a channel, where no cluster stands).
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set share $::env(SPARE_SHARE)
+set reach [expr {$::env(SPARE_REACH_UM) * $dbu}]
+set vt $::env(SPARE_VT)
+set channel [expr {round($::env(SPARE_CHANNEL_UM) * $dbu)}]
+set report_path $::env(REPORTS_DIR)/spares.txt
+
+# The cluster, west to east in one row: kind, cell, count
+# Inverters and a buffer: polarity fixes and a long wire; NAND2, NOR2, AOI21, OAI21 and AOI22: control terms and
+# two-way selects; XOR2, XNOR2 and MAJ: an adder or compare bit (sum and carry); one scan flop of the design's kind.
+set mix {
+  inv   INVx2   2
+  buf   BUFx4   1
+  nand2 NAND2x1 2
+  nor2  NOR2x1  2
+  aoi21 AOI21x1 1
+  oai21 OAI21x1 1
+  aoi22 AOI22x1 1
+  xor2  XOR2x2  1
+  xnor2 XNOR2x2 1
+  maj   MAJx2   1
+  flop  SDFHx1  1
+}
+set tie_master [$db findMaster "TIELOx1_ASAP7_75t_$vt"]
+if {$tie_master eq "NULL"} {
+  utl::error FLOW 960 "spares: no TIELOx1_ASAP7_75t_$vt"
+}
+set cluster_width [$tie_master getWidth]
+set cluster_area [expr {double([$tie_master getWidth]) * [$tie_master getHeight]}]
+set cluster_cells 1
+foreach {kind cell count} $mix {
+  set master [$db findMaster "${cell}_ASAP7_75t_$vt"]
+  if {$master eq "NULL"} {
+    utl::error FLOW 961 "spares: no ${cell}_ASAP7_75t_$vt"
+  }
+  dict set masters $kind $master
+  set cluster_width [expr {$cluster_width + $count * [$master getWidth]}]
+  set cluster_area [expr {$cluster_area + $count * double([$master getWidth]) * [$master getHeight]}]
+  incr cluster_cells $count
+}
+
+proc spare_overlap {a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
+        [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+
+# Obstacles: macros and partitions, each with its keep-out, and placement blockages
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set halo [expr {round(2.16 * $dbu)}]
+set hard {}
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set b [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend hard $b
+  lappend obstacles [list [expr {[lindex $b 0] - $halo}] [expr {[lindex $b 1] - $halo}] \
+    [expr {[lindex $b 2] + $halo}] [expr {[lindex $b 3] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# A box is in a channel when hard blocks stand within the channel width on both of its sides
+proc spare_in_channel {b hard channel} {
+  lassign $b x0 y0 x1 y1
+  set west 0; set east 0; set south 0; set north 0
+  foreach h $hard {
+    lassign $h hx0 hy0 hx1 hy1
+    if {$hy0 < $y1 && $y0 < $hy1} {
+      if {$hx1 <= $x0 && $x0 - $hx1 < $channel} { set west 1 }
+      if {$hx0 >= $x1 && $hx0 - $x1 < $channel} { set east 1 }
+    }
+    if {$hx0 < $x1 && $x0 < $hx1} {
+      if {$hy1 <= $y0 && $y0 - $hy1 < $channel} { set south 1 }
+      if {$hy0 >= $y1 && $hy0 - $y1 < $channel} { set north 1 }
+    }
+  }
+  expr {($west && $east) || ($south && $north)}
+}
+
+# Design cells to be covered: placed standard cells outside channels, by their centres
+set std_area 0.0
+set points {}
+set in_channel 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || ![string match CORE* [$master getType]]} continue
+  set std_area [expr {$std_area + double([$master getWidth]) * [$master getHeight]}]
+  set box [$inst getBBox]
+  set b [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[spare_in_channel $b $hard $channel]} {
+    incr in_channel
+    continue
+  }
+  lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set by_area [expr {int(ceil($share * $std_area / $cluster_area))}]
+
+# Rows by their y, and the fixed cells already on each row
+set rows {}
+set row_height 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set rows [$box yMin] [list $row [$box xMin] [$box xMax]]
+  set row_height [expr {[$box yMax] - [$box yMin]}]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend taken $y [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Candidate cluster places on a coarse grid of row origins: inside the core, off obstacles and channels
+set step_x [expr {round(1.08 * $dbu)}]
+set step_rows 4
+set candidates {}
+set margin [expr {round(1.0 * $dbu)}]
+set row_ys [lsort -integer [dict keys $rows]]
+for {set r 0} {$r < [llength $row_ys]} {incr r $step_rows} {
+  set y [lindex $row_ys $r]
+  lassign [dict get $rows $y] row rx0 rx1
+  for {set x [expr {$rx0 + $margin}]} {$x + $cluster_width + $margin <= $rx1} {incr x $step_x} {
+    set b [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $cluster_width + $margin}] \
+      [expr {$y + $row_height + $margin}]]
+    if {[lindex $b 1] < [lindex $core_box 1] || [lindex $b 3] > [lindex $core_box 3]} continue
+    set free 1
+    foreach o $obstacles {
+      if {[spare_overlap $b $o]} { set free 0; break }
+    }
+    if {!$free || [spare_in_channel $b $hard $channel]} continue
+    lappend candidates [list $x $y]
+  }
+}
+if {![llength $candidates]} {
+  utl::error FLOW 962 "spares: no place for a cluster in the logic region"
+}
+
+# Distance from a point to a cluster's box
+proc spare_distance {px py cx cy width height} {
+  set dx [expr {$px < $cx ? $cx - $px : ($px > $cx + $width ? $px - $cx - $width : 0)}]
+  set dy [expr {$py < $cy ? $cy - $py : ($py > $cy + $height ? $py - $cy - $height : 0)}]
+  expr {hypot($dx, $dy)}
+}
+
+# The free candidate nearest a target, whose row has room for the whole cluster beside the fixed cells and the
+# other clusters
+proc spare_free_near {target candidates taken others width site_width} {
+  foreach o $others {
+    dict lappend taken [lindex $o 1] [list [lindex $o 0] [expr {[lindex $o 0] + $width}]]
+  }
+  set best {}
+  set best_d 1e18
+  foreach c $candidates {
+    lassign $c cx cy
+    set d [expr {hypot($cx + $width / 2.0 - [lindex $target 0], $cy - [lindex $target 1])}]
+    if {$d >= $best_d} continue
+    set clash 0
+    if {[dict exists $taken $cy]} {
+      foreach span [dict get $taken $cy] {
+        if {$cx < [lindex $span 1] + $site_width && [lindex $span 0] - $site_width < $cx + $width} {
+          set clash 1; break
+        }
+      }
+    }
+    if {$clash} continue
+    set best $c
+    set best_d $d
+  }
+  return $best
+}
+
+# Each cell's nearest cluster: a list of cluster indices, and the farthest distance with its cell
+proc spare_assign {points clusters width height} {
+  set owner {}
+  set worst 0.0
+  set far 0
+  set i 0
+  foreach {px py} $points {
+    set best_d 1e18
+    set best 0
+    set k 0
+    foreach c $clusters {
+      set d [spare_distance $px $py [lindex $c 0] [lindex $c 1] $width $height]
+      if {$d < $best_d} { set best_d $d; set best $k }
+      incr k
+    }
+    lappend owner $best
+    if {$best_d > $worst} { set worst $best_d; set far $i }
+    incr i
+  }
+  return [list $owner $worst $far]
+}
+
+# Farthest-point spreading: start at the cells' centroid, then put each next cluster at the free place nearest
+# the cell farthest from every cluster so far, until both the reach and the area share are met
+set n [expr {[llength $points] / 2}]
+set sum_x 0.0; set sum_y 0.0
+foreach {px py} $points { set sum_x [expr {$sum_x + $px}]; set sum_y [expr {$sum_y + $py}] }
+set target [list [expr {$n ? $sum_x / $n : ([lindex $core_box 0] + [lindex $core_box 2]) / 2.0}] \
+  [expr {$n ? $sum_y / $n : ([lindex $core_box 1] + [lindex $core_box 3]) / 2.0}]]
+set nearest {}
+for {set i 0} {$i < $n} {incr i} { lappend nearest 1e18 }
+set clusters {}
+set worst 1e18
+while {1} {
+  set best [spare_free_near $target $candidates $taken $clusters $cluster_width $site_width]
+  if {$best eq {}} {
+    utl::error FLOW 963 "spares: no free place left after [llength $clusters] clusters"
+  }
+  lassign $best cx cy
+  lappend clusters $best
+
+  # Cells' distance to their nearest cluster, and the farthest cell
+  set worst 0.0
+  set far 0
+  set i 0
+  foreach {px py} $points {
+    set d [spare_distance $px $py $cx $cy $cluster_width $row_height]
+    if {$d < [lindex $nearest $i]} { lset nearest $i $d }
+    if {[lindex $nearest $i] > $worst} { set worst [lindex $nearest $i]; set far $i }
+    incr i
+  }
+  if {[llength $clusters] >= $by_area && $worst <= $reach} break
+  if {$n == 0 || [llength $clusters] >= 3 * $by_area + 20} break
+  set target [lrange $points [expr {2 * $far}] [expr {2 * $far + 1}]]
+}
+set spread_worst $worst
+
+# Relaxation: farthest-point spreading leaves clusters on the region's edges. Move each cluster, one at a time, to
+# the free place nearest the centre of the cells that it serves, and keep the arrangement whose farthest cell is
+# nearest, as long as it stays within the reach.
+if {$n > 0} {
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [spare_assign $points $clusters $cluster_width $row_height] owner
+    set sums {}
+    set i 0
+    foreach {px py} $points {
+      set k [lindex $owner $i]
+      if {[dict exists $sums $k]} {
+        lassign [dict get $sums $k] sx sy m
+        dict set sums $k [list [expr {$sx + $px}] [expr {$sy + $py}] [expr {$m + 1}]]
+      } else {
+        dict set sums $k [list $px $py 1]
+      }
+      incr i
+    }
+    set moved $clusters
+    dict for {k sum} $sums {
+      lassign $sum sx sy m
+      set others [lreplace $moved $k $k]
+      set place [spare_free_near [list [expr {double($sx) / $m}] [expr {double($sy) / $m}]] $candidates $taken \
+        $others $cluster_width $site_width]
+      if {$place ne {}} {
+        lset moved $k $place
+      }
+    }
+    set round_worst [lindex [spare_assign $points $moved $cluster_width $row_height] 1]
+    if {$round_worst <= $reach} {
+      set clusters $moved
+      set worst $round_worst
+    } else {
+      break
+    }
+  }
+}
+foreach c $clusters {
+  dict lappend taken [lindex $c 1] [list [lindex $c 0] [expr {[lindex $c 0] + $cluster_width}]]
+}
+
+# Make the clusters: cells abutted west to east from the tie cell, FIXED, in the row's orientation
+set count 0
+set index 0
+set listing {}
+set untouchable {}
+set tie_nets {}
+foreach c $clusters {
+  lassign $c cx cy
+  lassign [dict get $rows $cy] row
+  set orient [$row getOrient]
+  set prefix [format "spare_%02d" $index]
+  set tie_net [odb::dbNet_create $block "${prefix}_tie"]
+  $tie_net setSigType SIGNAL
+  set tie [odb::dbInst_create $block $tie_master "${prefix}_tielo"]
+  $tie setOrient $orient
+  $tie setLocation $cx $cy
+  $tie setPlacementStatus FIRM
+  [$tie findITerm L] connect $tie_net
+  lappend untouchable $tie
+  set x [expr {$cx + [$tie_master getWidth]}]
+  foreach {kind cell number} $mix {
+    set master [dict get $masters $kind]
+    for {set k 0} {$k < $number} {incr k} {
+      set inst [odb::dbInst_create $block $master "${prefix}_$kind$k"]
+      $inst setOrient $orient
+      $inst setLocation $x $cy
+      $inst setPlacementStatus FIRM
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+          [$inst findITerm [$mterm getName]] connect $tie_net
+        }
+      }
+      if {$kind ne "flop"} {
+        lappend untouchable $inst
+      }
+      set x [expr {$x + [$master getWidth]}]
+      incr count
+    }
+  }
+  lappend tie_nets $tie_net
+  lappend listing [format "%s %.3f %.3f" $prefix [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+  incr index
+}
+
+# Supplies of the new cells, by the block's global connection rules, which skip dont_touch cells (ODB-0383); then
+# dont_touch on the gates, the tie cells and the tie nets
+global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+
+set spare_area [expr {[llength $clusters] * $cluster_area / $dbu / $dbu}]
+set design_area [expr {$std_area / $dbu / $dbu}]
+set out [open $report_path w]
+puts $out "spares: [llength $clusters] clusters of $cluster_cells cells (one tie cell), $count spare cells"
+puts $out [format "spares: %.2f um2, %.2f%% of %.1f um2 of standard cells at global placement (share %.3f)" \
+  $spare_area [expr {100.0 * $spare_area / $design_area}] $design_area $share]
+puts $out [format "spares: farthest placed cell %.1f um from a cluster (reach %.1f um; %.1f um before relaxation), %d cells in channels left out" \
+  [expr {$worst / $dbu}] [expr {$reach / $dbu}] [expr {$spread_worst / $dbu}] $in_channel]
+puts $out "spares: cluster origins (um)"
+foreach line $listing {
+  puts $out "  $line"
+}
+close $out
+puts [join [lrange [split [read [set f [open $report_path]]] "\n"] 0 2] "\n"]
+close $f
+if {$worst > $reach && $n > 0} {
+  utl::error FLOW 964 "spares: a placed cell is [format %.1f [expr {$worst / $dbu}]] um from every cluster"
+}
