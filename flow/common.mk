@@ -52,7 +52,9 @@ export SPARES_TCL = $(FLOW_DIR)/tcl/spares.tcl
 export SPARE_SHARE = 0.013
 export SPARE_REACH_UM = 20
 export SPARE_VT = L
-export SPARE_CHANNEL_UM = 12
+# A gap under 8 um between two SRAMs or partitions is a channel and gets no cluster (the top's 6 um between
+# partitions); the 10.8 um logic lanes between the descriptor partition's SRAM pairs take clusters
+export SPARE_CHANNEL_UM = 8
 export POST_RESIZE_TCL = $(FLOW_DIR)/tcl/place_repair.tcl
 export PORT_BUFFERS_TCL = $(FLOW_DIR)/tcl/port_buffers.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L

@@ -15,6 +15,7 @@ import floorplan  # noqa: E402
 BASE_NAME = re.compile(r"^(.*?)(\[\d+\])?$")
 SUMMARY_HEADER = re.compile(r"^(\S+) (\S+) after (\w+)")
 SUMMARY_CLOCK = re.compile(r"^clk (\w+): (\d+) registers, insertion mean (-?[\d.]+) ps", re.M)
+SPARE_NAME = re.compile(r"^spare_\d+_")
 LANES = floorplan.LANES
 
 results = []
@@ -75,8 +76,8 @@ class Level:
         block = self.block
         self.die = box_um(block.getDieArea(), block)
         self.core = box_um(block.getCoreArea(), block)
-        self.cells = self.slvt = self.taps = self.fillers = 0
-        self.cell_area = 0.0
+        self.cells = self.slvt = self.taps = self.fillers = self.spares = 0
+        self.cell_area = self.spare_area = 0.0
         self.srams = {}
         self.partitions = {}
 
@@ -92,11 +93,23 @@ class Level:
             elif master.isFiller():
                 self.fillers += 1
             else:
+                cell_area = microns(master.getWidth(), block) * microns(master.getHeight(), block)
                 self.cells += 1
-                self.cell_area += microns(master.getWidth(), block) * microns(master.getHeight(), block)
+                self.cell_area += cell_area
                 if name.endswith("_ASAP7_75t_SL"):
                     self.slvt += 1
+                if SPARE_NAME.match(inst.getName()):
+                    self.spares += 1
+                    self.spare_area += cell_area
+        self.design_cells = self.cells - self.spares
         progress(f"{label}: {self.cells} cells, {len(self.srams)} SRAMs, {len(self.partitions)} partitions")
+        progress(f"{label}: {self.spare_note}")
+
+    @property
+    def spare_note(self):
+        share = self.spare_area / self.cell_area if self.cell_area else 0.0
+        return (f"{self.spares:,} spare cells of {self.spare_area:,.1f} um2, {100 * share:.2f}% of "
+                f"{self.cell_area:,.1f} um2 of standard cells")
 
     @property
     def missing(self):
@@ -127,7 +140,8 @@ def check_utilization(levels, targets):
         # Hold the free-core figure to the window and report the other beside it
         utilization = level.cell_area / free
         record("utilization", low <= utilization <= high, label,
-               f"free-core {100 * utilization:.1f}% ({level.cell_area:,.1f} um2 of cells in {free:,.1f} um2), "
+               f"free-core {100 * utilization:.1f}% ({level.cell_area:,.1f} um2 of cells, {level.spare_area:,.1f} um2 "
+               f"of them spares, in {free:,.1f} um2), "
                f"{limits}; core-less-SRAM {100 * level.cell_area / bare:.1f}% (in {bare:,.1f} um2, "
                f"{bare - free:,.1f} um2 of keep-outs)",
                f"free-core {100 * utilization:.1f}% against {100 * low:.0f}% to {100 * high:.0f}%")
@@ -272,12 +286,17 @@ def check_counts(block_levels, targets):
     if absent:
         record("cells", False, "placed cells", f"not measured without {', '.join(absent)}, {limits}")
     else:
-        cells = sum(level.cells * count for level, count in block_levels)
-        parts = " + ".join(f"{count} x {level.cells:,} {level.label}" if count > 1 else f"{level.cells:,} {level.label}"
-                           for level, count in block_levels)
-        ratio = cells / estimate
-        record("cells", low <= ratio <= high, "placed cells", f"{cells:,} ({parts}), ratio {ratio:.3f}, {limits}",
-               f"{cells:,}, ratio {ratio:.3f} to the estimate against {low} to {high}")
+        # Hold the design's cells to the window, with the spares beside them
+        design = sum(level.design_cells * count for level, count in block_levels)
+        spares = sum(level.spares * count for level, count in block_levels)
+        cells = design + spares
+        parts = " + ".join(f"{count} x {level.design_cells:,} {level.label}" if count > 1
+                           else f"{level.design_cells:,} {level.label}" for level, count in block_levels)
+        ratio = design / estimate
+        record("cells", low <= ratio <= high, "placed cells",
+               f"{design:,} cells without spares ({parts}, ratio {ratio:.3f}), {cells:,} with {spares:,} spares "
+               f"(ratio {cells / estimate:.3f}), {limits}",
+               f"{design:,} without spares, ratio {ratio:.3f} to the estimate against {low} to {high}")
 
     # Count SRAMs by partition and in all
     expected = targets["srams"]
@@ -410,12 +429,18 @@ def main():
         else:
             lines.append(f"  {label:<16}{level.path} ({level.written}): {level.cells:,} cells counted, "
                          f"{level.taps:,} taps and {level.fillers:,} fillers and decaps left out")
+            lines.append(f"  {'':<16}{level.spare_note}")
     lines += ["", "Cells are standard cells, with clock, hold and repair buffers and tie cells, and without SRAMs,",
-              "partitions, tap cells, fillers and decaps.", ""]
-    notes = {"utilization": [
-        f"  Free-core utilization is cell area over the core less each SRAM and its {floorplan.HALO} um keep-out,",
-        "  and the window applies to it. Core-less-SRAM utilization is cell area over the core less the SRAMs",
-        "  alone, and has no window."]}
+              "partitions, tap cells, fillers and decaps. Spare cells (spare_<cluster>_<kind><index>, tie cells",
+              "included) count among them, in the SLVT share and the cell area too, except in the placed-cells row.",
+              ""]
+    notes = {
+        "utilization": [
+            f"  Free-core utilization is cell area over the core less each SRAM and its {floorplan.HALO} um keep-out,",
+            "  and the window applies to it. Core-less-SRAM utilization is cell area over the core less the SRAMs",
+            "  alone, and has no window. The cell area includes the spares."],
+        "cells": ["  The ratio window applies to the design's cells without spares, which the estimate is for."],
+    }
     for check, title in titles.items():
         lines.append(title)
         lines += notes.get(check, [])

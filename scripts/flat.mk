@@ -36,8 +36,10 @@ flat-timing:
 
 # The same check with the last level's parasitics missing, then cut short, at one mode and corner.
 # Each must fail, and on the parasitics, since the design may fail on slack as well.
-# Last, the top's first clock gate has its clock input cut, in the shift mode, where the held gates are released.
+# Then the top's first clock gate has its clock input cut, in the shift mode, where the held gates are released.
 # That run must fail on the registers behind the gate.
+# Last, the top's first design scan flop has its clock moved onto a spare cluster's tie net, where the spare flops'
+# clocks are. That run must fail on the one register, because only a flop named as a spare is counted apart.
 FLAT_BAD_LEVEL = $(lastword $(FLAT_LEVELS))
 FLAT_BAD_MODULE = $(firstword $(subst =, ,$(FLAT_BAD_LEVEL)))
 FLAT_BAD_FOLDER = $(lastword $(subst =, ,$(FLAT_BAD_LEVEL)))
@@ -46,6 +48,7 @@ FLAT_CUT_LEVEL = $(firstword $(FLAT_LEVELS))
 FLAT_CUT_MODULE = $(firstword $(subst =, ,$(FLAT_CUT_LEVEL)))
 FLAT_CUT_FOLDER = $(lastword $(subst =, ,$(FLAT_CUT_LEVEL)))
 FLAT_CUT = $(FLAT_BAD)/ungated
+FLAT_TIED = $(FLAT_BAD)/tied
 
 .PHONY: flat-timing-negative
 flat-timing-negative:
@@ -85,3 +88,22 @@ flat-timing-negative:
 		echo "flat-timing-negative: the check failed, but not on the unclocked registers"; exit 1; \
 	fi; \
 	echo "flat-timing-negative: the check failed on the registers behind the cut gate, as it must"
+
+# Tie the clock of the top's first design scan flop low, then time the function mode
+	@mkdir -p $(FLAT_TIED) && ln -s $(FLAT_CUT_FOLDER)/6_final_slow.spef $(FLAT_TIED)/6_final_slow.spef
+	@tie=$$(grep -m 1 -o -E 'spare_[0-9]+_tie\b' $(FLAT_CUT_FOLDER)/6_final.v); \
+	if [ -z "$$tie" ]; then echo "flat-timing-negative: no spare tie net in $(FLAT_CUT_MODULE)"; exit 1; fi; \
+	awk -v tie=$$tie '/ SDFH/ && $$2 !~ /^spare_/ && !done { flop = $$2 } \
+		flop != "" && sub(/\.CLK\([^)]*\)/, ".CLK(" tie ")") { print "flat-timing-negative: moved the clock of " \
+		flop " onto " tie; flop = ""; done = 1 } { print > "$(FLAT_TIED)/6_final.v" }' $(FLAT_CUT_FOLDER)/6_final.v
+	@if cmp -s $(FLAT_CUT_FOLDER)/6_final.v $(FLAT_TIED)/6_final.v; then \
+		echo "flat-timing-negative: no design scan flop to tie in $(FLAT_CUT_MODULE)"; exit 1; \
+	fi
+	@levels='$(FLAT_CUT_MODULE)=$(FLAT_TIED) $(filter-out $(FLAT_CUT_LEVEL),$(FLAT_LEVELS))'; \
+	if FLAT_LEVELS="$$levels" FLAT_OUT=$(FLAT_TIED)/run FLAT_MODES=func FLAT_CORNERS=slow $(flat_run); then \
+		echo "flat-timing-negative: the check passed with a design flop's clock tied low"; exit 1; \
+	fi; \
+	if ! grep -Eq 'FAIL clocks: 1 of [0-9]+ registers' $(FLAT_TIED)/run/func_slow/flat_timing.log; then \
+		echo "flat-timing-negative: the check failed, but not on the register with its clock tied low"; exit 1; \
+	fi; \
+	echo "flat-timing-negative: the check failed on the design register with its clock tied low, as it must"

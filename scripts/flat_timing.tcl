@@ -95,6 +95,12 @@ proc active_transition {pin} {
     return $transition
 }
 
+# Tell a spare flop from a design register by its own name and its clock pin tied low
+proc spare_flop {pin} {
+    return [expr {[regexp {^spare_\d+_flop\d+$} [get_name [$pin instance]]]
+        && [sta::pin_sim_logic_value $pin] eq "0"}]
+}
+
 # Give the count, earliest early arrival, mean midpoint and latest late arrival of a list of registers
 proc arrival_figures {pairs} {
     set earliest [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 0 }]]
@@ -267,14 +273,20 @@ foreach clock [all_clocks] {
 
 # Measure the clock arrival at every register clock pin by group.
 # A register whose active edge never arrives, or that no clock reaches, has no setup or hold check, so it is
-# counted as unclocked.
+# counted as unclocked. Spare flops, whose clock pins are tied low until a metal-only change uses one, are
+# counted apart and not timed.
 set arrivals {}
 set unclocked {}
+set spares {}
 set registers 0
 foreach pin [all_registers -clock_pins] {
-    incr registers
     set name [get_full_name $pin]
     set group [group_of $name]
+    if {![dict exists $clock_of $name] && [spare_flop $pin]} {
+        dict incr spares $group
+        continue
+    }
+    incr registers
     if {![dict exists $clock_of $name]} {
         dict incr unclocked [list none $group]
         continue
@@ -352,7 +364,10 @@ if {[catch {
 # Judge the clocks
 set lost_total [expr {[dict size $unclocked] ? [tcl::mathop::+ {*}[dict values $unclocked]] : 0}]
 set clocked [expr {$registers - $lost_total}]
+set spare_total [expr {[dict size $spares] ? [tcl::mathop::+ {*}[dict values $spares]] : 0}]
 puts "flat_timing: $registers registers, $clocked clocked, $lost_total unclocked"
+set spare_groups [join [lmap {group count} $spares { format "%s %d" $group $count }] {, }]
+puts "flat_timing: $spare_total spare flops, clock tied low, not timed[expr {$spare_total ? " ($spare_groups)" : ""}]"
 if {!$registers} {
     fail clocks "no register found"
 } elseif {$lost_total} {
@@ -426,12 +441,12 @@ foreach check {setup hold} {
 
 # Write the summary line
 set verdict [expr {[llength $flat(failures)] ? "FAIL" : "PASS"}]
-set line [format "flat_timing: summary %-5s %-4s setup WNS %s TNS %s (%d)  hold WNS %s TNS %s (%d)  unannotated %d  past feed-throughs %d  clocked %d unclocked %d %s" \
+set line [format "flat_timing: summary %-5s %-4s setup WNS %s TNS %s (%d)  hold WNS %s TNS %s (%d)  unannotated %d  past feed-throughs %d  clocked %d unclocked %d spare %d %s" \
     $flat(mode) $flat(corner) \
     [dict get $figures setup wns] [dict get $figures setup tns] [dict get $figures setup violations] \
     [dict get $figures hold wns] [dict get $figures hold tns] [dict get $figures hold violations] \
     [expr {[dict get $counts unannotated] + [dict get $counts partial]}] [dict get $counts through] \
-    $clocked $lost_total $verdict]
+    $clocked $lost_total $spare_total $verdict]
 puts "\n$line"
 set channel [open [file join $flat(reports) summary.txt] w]
 puts $channel $line

@@ -5,6 +5,8 @@ HANDOFF_BUILD := $(HANDOFF_ROOT)/build
 HANDOFF_DIR ?= $(HANDOFF_BUILD)/handoff
 PYTHON ?= python3
 HANDOFF_MANIFEST = $(PYTHON) $(HANDOFF_ROOT)/scripts/manifest.py
+HANDOFF_SPARES := $(HANDOFF_BUILD)/spares
+HANDOFF_SPARE_LIST = openroad -python -exit $(HANDOFF_ROOT)/scripts/spare_list.py
 
 # Views of every level in the base revision
 # The top's GDS is asked for by its file, because top-abstract would also write an abstract of the top, which the
@@ -27,16 +29,31 @@ handoff-final: handoff-base
 handoff-dropin: handoff-final
 	$(MAKE) --no-print-directory top-final-dropin
 
+# List the spare cells of each routed level. The final top's own cells are the base top's, so the manifest takes
+# the base top's list for it.
+HANDOFF_SPARE_LEVELS := dar_lane-base dar_lane-final dar_desc-base dar_top-base
+
+.PHONY: handoff-spares
+handoff-spares: handoff-dropin
+	@mkdir -p $(HANDOFF_SPARES)
+	@for item in $(HANDOFF_SPARE_LEVELS); do \
+		level=$${item%-*}; revision=$${item#*-}; \
+		$(HANDOFF_SPARE_LIST) --level $$level --revision $$revision \
+			--odb $(HANDOFF_BUILD)/flow/results/asap7/$$level/$$revision/6_final.odb \
+			--out $(HANDOFF_SPARES)/$$item.txt || exit 1; \
+	done
+
 # Collect the views and write the manifest
-handoff: handoff-dropin
+handoff: handoff-spares
 	rm -rf $(HANDOFF_DIR)
 	$(HANDOFF_MANIFEST) --build $(HANDOFF_BUILD) --out $(HANDOFF_DIR)
 
 # The same collection on small stand-in files, with one view removed and one emptied. It must fail on both and
-# write no manifest.
+# write no manifest. Then the spare list must fail on a stand-in database and write no list.
 HANDOFF_NEGATIVE ?= $(HANDOFF_BUILD)/handoff-negative
 HANDOFF_REMOVED := abstract/dar_lane-final/dar_lane.lef
 HANDOFF_EMPTIED := flow/results/asap7/dar_desc/base/6_final_fast.spef
+HANDOFF_STAND_IN_ODB := flow/results/asap7/dar_lane/base/6_final.odb
 
 .PHONY: handoff-negative
 handoff-negative:
@@ -59,3 +76,14 @@ handoff-negative:
 		echo "handoff-negative: the manifest failed, but wrote a manifest"; exit 1; \
 	fi
 	@echo "handoff-negative: the manifest failed on the missing and the empty view, as it must"
+	@echo "stand-in" > $(HANDOFF_NEGATIVE)/build/$(HANDOFF_STAND_IN_ODB)
+	@if $(HANDOFF_SPARE_LIST) --level dar_lane --revision base \
+		--odb $(HANDOFF_NEGATIVE)/build/$(HANDOFF_STAND_IN_ODB) --out $(HANDOFF_NEGATIVE)/spares.txt \
+		> $(HANDOFF_NEGATIVE)/spare_list.log 2>&1; then \
+		echo "handoff-negative: the spare list passed a file that is no database"; exit 1; \
+	fi
+	@if ! grep -q "^spare_list: FAIL cannot read" $(HANDOFF_NEGATIVE)/spare_list.log || \
+		[ -e $(HANDOFF_NEGATIVE)/spares.txt ]; then \
+		echo "handoff-negative: the spare list failed, but not on the unread database"; exit 1; \
+	fi
+	@echo "handoff-negative: the spare list failed on a file that is no database, as it must"

@@ -65,6 +65,11 @@ def level_views(build, constraints, level, revision):
         views.append(view(level, revision, f"{level}_{corner}.spef", os.path.join(results, f"6_final_{corner}.spef"),
                           f"parasitics at {label} (SPEF){origin}"))
 
+    # Spare cell list
+    spares = os.path.join(build, "spares", f"{level}-{'base' if drop_in else revision}.txt")
+    views.append(view(level, revision, f"{level}_spares.txt", spares,
+                      f"spare cells with cell and location (text, scripts/spare_list.py){origin}"))
+
     # Constraints, which the top reads with the revision in REV
     for mode in MODES:
         name = f"{level}_{mode}.sdc"

@@ -23,6 +23,7 @@ scan-flush: scan-flush-dar_desc scan-flush-dar_lane scan-flush-dar_top
 scan-flush-dar_lane scan-flush-dar_desc scan-flush-dar_top: scan-flush-%:
 	$(SCAN_FLUSH) flush --top $* $(addprefix --netlist ,$(SCAN_NETLISTS_$*)) --out build/scan/$(SCAN_REV)/$*
 
-# Break one SI pin and one SE pin in copies of the descriptor partition, and pass only if both flushes miss
+# Break one SI pin and one SE pin in copies of the descriptor partition, and rename a chained flop in a third into
+# the spare pattern. Pass only if all three flushes miss, the third on the flop named as a spare.
 scan-flush-negative:
 	$(SCAN_FLUSH) negative --top dar_desc --netlist $(SCAN_NETLIST_dar_desc) --out build/scan/negative

@@ -19,6 +19,7 @@ MODEL_DIRS = [os.path.join(ROOT, "tb", "cells"), os.path.join(ROOT, "tb", "macro
 LIBERTY_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 CELL_NAME = re.compile(r"^\w+_ASAP7_75t_(SL|L|R)$")
+SPARE_NAME = re.compile(r"^spare_\d+_")
 
 # Exit codes: a chain missed, or the flush could not run
 MISS = 1
@@ -711,6 +712,12 @@ class Design:
                         stack.append((path[:-1], parent, following, inverted))
         return found
 
+    def tied_clock(self, module, index):
+        instance = module.instances[index]
+        net = instance.pins.get(self.cells[instance.cell].clock_pin)
+        drivers = self.graph(module)[0]
+        return net in drivers and module.instances[drivers[net][0]].cell.startswith("TIELOx1_")
+
     def flop_name(self, path, module, index):
         names = [display(self.modules[parent].instances[i].name) for parent, i in path]
         return "/".join(names + [display(module.instances[index].name)])
@@ -983,22 +990,47 @@ def flush(options):
         say(level, f"traced chain {index}: {state} ({', '.join(places[:4])})")
 
     # Count the flops that no chain reaches
-    chained = {(path, name, index) for chain in chains for path, name, index in chain["flops"]}
+    chain_of = {flop: chain["index"] for chain in chains for flop in chain["flops"]}
+    chained = set(chain_of)
     other_misses = []
     loose = []
     plain = []
+    false_spares = []
+    spares = {}
     total = 0
     for path, module, index, kind in design.scan_flops():
+        name = design.flop_name(path, module, index)
+        key = (path, module.name, index)
+
+        # Set spare flops apart, but only scan flops off the chains with the clock on a tie cell
+        if SPARE_NAME.match(display(module.instances[index].name)):
+            if kind != "scan_flop":
+                false_spares.append(f"{name} (no scan flop)")
+            elif key in chained:
+                false_spares.append(f"{name} (on chain {chain_of[key]})")
+            elif not design.tied_clock(module, index):
+                false_spares.append(f"{name} (clock not on a TIELO cell)")
+            else:
+                place = name.rpartition("/")[0] or design.top.name
+                spares[place] = spares.get(place, 0) + 1
+                continue
         total += 1
         if kind == "flop":
-            plain.append(design.flop_name(path, module, index))
-        elif (path, module.name, index) not in chained:
-            loose.append(design.flop_name(path, module, index))
+            plain.append(name)
+        elif key not in chained:
+            loose.append(name)
     if plain:
         other_misses.append(f"{len(plain)} flops have no scan input, such as {', '.join(plain[:3])}")
     if loose:
         other_misses.append(f"{len(loose)} scan flops are on no chain, such as {', '.join(loose[:3])}")
-    say(level, f"{total} flops in the hierarchy, {len(chained)} on traced chains")
+    if false_spares:
+        other_misses.append(f"{len(false_spares)} flops named as spares are not tied-off spares, such as "
+                            f"{', '.join(false_spares[:3])}")
+    spare_total = sum(spares.values())
+    say(level, f"{total} design flops in the hierarchy, {len(chained)} on traced chains")
+    places = f" ({', '.join(f'{place} {count}' for place, count in sorted(spares.items()))})" if spares else ""
+    say(level, f"{spare_total} spare flops{places} are not shifted, because their clock and scan inputs are tied "
+               f"low, and a metal-only change that uses one connects it to a clock net then")
 
     # Simulate the chains that traced cleanly
     good = [chain for chain in chains if not chain["problem"]]
@@ -1045,7 +1077,8 @@ def flush(options):
         lines.append(head.format("MISS") + " " + detail)
     passed = flushed_chains == len(chains) and not other_misses
     summary = (f"SCAN FLUSH {'PASS' if passed else 'FAIL'} {level}: {flushed_chains} of {len(chains)} chains and "
-               f"{flushed_flops} of {total} flops flushed in {time.time() - started:.0f} s")
+               f"{flushed_flops} of {total} flops flushed, {spare_total} spare flops beside them not shifted, "
+               f"in {time.time() - started:.0f} s")
     report = lines + [f"miss: {miss}" for miss in other_misses] + [summary]
     print("\n".join(report), flush=True)
     with open(os.path.join(out_dir, "summary.txt"), "w") as handle:
@@ -1066,39 +1099,48 @@ def break_copy(options):
     first = candidates[0][len(candidates[0]) // 2]
     second = candidates[1][len(candidates[1]) // 2]
     instance = design.top.instances[first[2]]
-    if options.kind == "si":
-        pin = "SI"
-        new_net = design.top.instances[second[2]].pins["SI"]
-    else:
-        # Tie SE low, which the trace cannot see, so only the simulation can catch it
-        pin = "SE"
-        new_net = "1'b0"
-    old_net = instance.pins[pin]
-
-    # Rewrite the one pin inside the instance text
     text = design.texts[design.top.path]
     start, end = design.top.span
-    match = re.compile(re.escape(instance.cell) + r"\s+" + re.escape(instance.raw) + r"\s*\(").search(text, start, end)
+    pattern = re.compile(re.escape(instance.cell) + r"\s+(" + re.escape(instance.raw) + r")\s*\(")
+    match = pattern.search(text, start, end)
     if not match:
         raise FlushError(f"cannot find {display(instance.name)} in {design.top.path}")
-    close = text.index(";", match.end())
-    pin_match = re.compile(r"\." + pin + r"\s*\(\s*([^()]*?)\s*\)").search(text, match.end(), close)
-    if not pin_match:
-        raise FlushError(f"cannot find pin {pin} of {display(instance.name)}")
-    written = new_net if new_net.startswith("1'") or not new_net.startswith("\\") else new_net + " "
-    broken = text[:pin_match.start(1)] + written + text[pin_match.end(1):]
+
+    # Rename a chained flop into the spare pattern, which leaves its chain and its clock as they were
+    if options.kind == "spare":
+        taken = {display(item.name) for item in design.top.instances}
+        new_name = next(f"spare_99_flop{k}" for k in range(len(taken) + 1) if f"spare_99_flop{k}" not in taken)
+        broken = text[:match.start(1)] + new_name + text[match.end(1):]
+        change = f"{display(instance.name)} renamed {new_name}, still on its chain and its clock"
+    else:
+        if options.kind == "si":
+            pin = "SI"
+            new_net = design.top.instances[second[2]].pins["SI"]
+        else:
+            # Tie SE low, which the trace cannot see, so only the simulation can catch it
+            pin = "SE"
+            new_net = "1'b0"
+        old_net = instance.pins[pin]
+
+        # Rewrite the one pin inside the instance text
+        close = text.index(";", match.end())
+        pin_match = re.compile(r"\." + pin + r"\s*\(\s*([^()]*?)\s*\)").search(text, match.end(), close)
+        if not pin_match:
+            raise FlushError(f"cannot find pin {pin} of {display(instance.name)}")
+        written = new_net if new_net.startswith("1'") or not new_net.startswith("\\") else new_net + " "
+        broken = text[:pin_match.start(1)] + written + text[pin_match.end(1):]
+        change = f"{pin} of {display(instance.name)} moved from {display(old_net)} to {display(new_net)}"
     os.makedirs(os.path.dirname(os.path.abspath(options.output)), exist_ok=True)
     with open(options.output, "w") as handle:
         handle.write(broken)
-    say(level, f"broken copy {options.output}: {pin} of {display(instance.name)} moved from {display(old_net)} "
-               f"to {display(new_net)}")
+    say(level, f"broken copy {options.output}: {change}")
     return 0
 
 
 def negative(options):
     level = options.top
     outcomes = []
-    for kind in ("si", "se"):
+    for kind in ("si", "se", "spare"):
         folder = os.path.join(options.out, kind)
         broken = os.path.join(folder, f"{level}_{kind}.v")
         say(level, f"negative case {kind}: writing a broken copy")
@@ -1112,6 +1154,13 @@ def negative(options):
         except Exception as error:
             say(level, f"cannot run: {error if isinstance(error, FlushError) else repr(error)}")
             status = CANNOT_RUN
+
+        # The renamed flop still shifts, so its miss must come from the spare check
+        if kind == "spare" and status == MISS:
+            with open(os.path.join(folder, "summary.txt")) as handle:
+                if "named as spares" not in handle.read():
+                    say(level, "negative case spare: the flush missed, but not on the flop named as a spare")
+                    status = 0
         outcomes.append((kind, status))
     lines = []
     for kind, status in outcomes:
@@ -1133,7 +1182,7 @@ def main():
         command.add_argument("--netlist", action="append", required=True,
                              help="the top's netlist first, then those of its partitions")
         if name == "break":
-            command.add_argument("--kind", choices=("si", "se"), required=True)
+            command.add_argument("--kind", choices=("si", "se", "spare"), required=True)
             command.add_argument("--output", required=True)
             continue
         command.add_argument("--out", required=True)

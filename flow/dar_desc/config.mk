@@ -29,5 +29,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.66
+# The logic stands in strips between eight SRAMs, where a 20 um reach would need about 2% of the cell area in spares
+export SPARE_REACH_UM = 25
 export SCAN_CHAINS = clk {0 1 2 3}
 export SCAN_SYNC_FIRST_STAGE = {u_[a-z_]*sync[a-z_]*\.stage1}

@@ -1,0 +1,120 @@
+"""Metal-only change against its start: nets rerouted, layers changed, clock nets held"""
+
+import argparse
+import sys
+
+import odb
+
+
+def wire_shapes(net):
+    shapes = set()
+    wire = net.getWire()
+    if wire is not None:
+        iterator = odb.dbWireShapeItr()
+        iterator.begin(wire)
+        shape = odb.dbShape()
+        while iterator.next(shape):
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                shapes.add(("via " + via.getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+            else:
+                shapes.add((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    for special in net.getSWires():
+        for box in special.getWires():
+            layer = box.getTechLayer().getName() if box.getTechLayer() else "via " + box.getTechVia().getName()
+            shapes.add((layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return shapes
+
+
+def layer_of(shape, tech):
+    """A via counts on its cut layer"""
+    name = shape[0]
+    if not name.startswith("via "):
+        return name
+    via = tech.findVia(name[4:])
+    if via is None:
+        return name
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer is not None and layer.getType() == "CUT":
+            return layer.getName()
+    return name
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--changed", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    print(f"metal_eco_compare: reading {args.start} and {args.changed}", flush=True)
+    start_db = load(args.start)
+    changed_db = load(args.changed)
+    start = start_db.getChip().getBlock()
+    changed = changed_db.getChip().getBlock()
+    tech = start_db.getTech()
+
+    lines = []
+    failures = []
+    rerouted = []
+    layers = set()
+    clock_nets = 0
+    clock_changed = []
+    names = {net.getName() for net in start.getNets()} | {net.getName() for net in changed.getNets()}
+    for name in sorted(names):
+        before = start.findNet(name)
+        after = changed.findNet(name)
+        old = wire_shapes(before) if before else set()
+        new = wire_shapes(after) if after else set()
+        is_clock = (before is not None and before.getSigType() == "CLOCK")
+        if is_clock:
+            clock_nets += 1
+        if old == new:
+            continue
+        rerouted.append(name)
+        layers |= {layer_of(shape, tech) for shape in old ^ new}
+        if is_clock:
+            clock_changed.append(name)
+
+    lines.append(f"nets compared: {len(names)}")
+    lines.append(f"nets rerouted: {len(rerouted)}")
+    lines += [f"  {name}" for name in rerouted]
+    lines.append(f"layers changed: {', '.join(sorted(layers)) if layers else 'none'}")
+    lines.append(f"clock nets: {clock_nets}, changed: {len(clock_changed)}")
+    lines += [f"  {name}" for name in clock_changed]
+    if clock_nets == 0:
+        failures.append("no clock net found in the start database")
+    if clock_changed:
+        failures.append(f"{len(clock_changed)} clock nets changed")
+    if not rerouted:
+        failures.append("no net changed")
+
+    # Every instance stays where it was, fill included
+    moved = []
+    for inst in start.getInsts():
+        other = changed.findInst(inst.getName())
+        if other is None or other.getLocation() != inst.getLocation() or \
+                other.getMaster().getName() != inst.getMaster().getName() or other.getOrient() != inst.getOrient():
+            moved.append(inst.getName())
+    added = [inst.getName() for inst in changed.getInsts() if start.findInst(inst.getName()) is None]
+    lines.append(f"instances moved, resized or removed: {len(moved)}, added: {len(added)}")
+    if moved or added:
+        failures.append(f"{len(moved)} instances moved, resized or removed and {len(added)} added")
+
+    for failure in failures:
+        lines.append(f"FAIL {failure}")
+    lines.append("metal_eco_compare: " + ("FAIL" if failures else "PASS"))
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines[:3] + lines[-4:]), flush=True)
+    sys.exit(1 if failures else 0)
+
+
+main()
