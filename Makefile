@@ -129,3 +129,28 @@ signoff: signoff-dar_top signoff-dar_top_final own-checks
 		if [ "$$status" != 0 ]; then failed=1; fi; \
 	done; \
 	exit $$failed
+
+# Metal-only change on the final lane, after a sign-off run in the same build folder: the variant from the routed
+# final lane, its sign-off with [frozen] base layers, pins and outline, the block targets with the variant as the
+# final lane, and flat timing of the final top with the variant's lanes
+.PHONY: metal-eco
+metal-eco: build-dar_top_final
+	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory metal-eco-lane metal-eco-negative
+	signoff run signoff/dar_lane_metal.toml -j $(SIGNOFF_JOBS) --out build/signoff/dar_lane-metal \
+		> build/signoff/dar_lane_metal.log 2>&1; echo $$? > build/signoff/dar_lane_metal.status
+	@tail -n 40 build/signoff/dar_lane_metal.log
+	$(MAKE) --no-print-directory TARGETS_REVISION=final TARGETS_LANE_FINAL_ODB=$(METAL_RES)/6_final.odb \
+		TARGETS_LANE_FINAL_SUMMARY=$(METAL_REP)/final_summary.txt TARGETS_OUT=build/targets/metal check-targets \
+		> build/signoff/check-targets-metal.log 2>&1; echo $$? > build/signoff/check-targets-metal.status
+	$(MAKE) --no-print-directory FLAT_REV=final FLAT_LANE_DIR=$(METAL_RES) FLAT_OUT=build/flat/dar_top-metal \
+		flat-timing > build/signoff/flat-timing-metal.log 2>&1; echo $$? > build/signoff/flat-timing-metal.status
+	@failed=0; \
+	for item in dar_lane_metal check-targets-metal flat-timing-metal; do \
+		status=$$(cat build/signoff/$$item.status 2>/dev/null || echo missing); \
+		verdict=$$(grep -h -E "^SIGNOFF|^check_targets|^flat_timing: (PASS|FAIL)" build/signoff/$$item.log 2>/dev/null | tail -n 1); \
+		echo "metal-eco: $$item exit $$status $$verdict"; \
+		if [ "$$status" != 0 ]; then failed=1; fi; \
+	done; \
+	exit $$failed
+

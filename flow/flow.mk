@@ -229,7 +229,8 @@ $$($(1)_REP)/final_summary.txt: $$($(1)_RES)/6_final.gds $(FLOW_DIR)/tcl/report_
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/report_final.tcl RUN_LOG_NAME_STEM=report_final \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc
 	mkdir -p $(BUILD_DIR)/images
-	$(PYTHON_EXE) $(FLOW_DIR)/gds_image.py $$($(1)_RES)/6_final.gds $(BUILD_DIR)/images/$(2)-$(3)-routed.png
+	$(PYTHON_EXE) $(FLOW_DIR)/gds_image.py $$($(1)_RES)/6_final.gds $(BUILD_DIR)/images/$(2)-$(3)-routed.png \
+		--spares $$($(1)_REP)/spares.txt
 
 .PHONY: $(1)-route
 $(1)-route: $$($(1)_REP)/final_summary.txt
@@ -394,3 +395,58 @@ ci-lane-gpl: lane-gpl
 		CHECK_ODB=$(CI_BAD_ODB); then \
 		echo "ci-lane-gpl: the plan check passed a rotated macro"; exit 1; \
 	else echo "ci-lane-gpl: the plan check failed the rotated macro, as it must"; fi
+
+# Metal-only change on a scratch variant of the routed final lane
+# Two spare inverters in series go into one data net of an address register, routed with every other net held
+# (metal_eco_route.py), so that the cells, the fill and the clock nets stay as routed. The variant is not released.
+METAL_START_RES := $(FLOW_WORK)/results/asap7/dar_lane/final
+METAL_VARIANT := final_metal
+METAL_RES := $(FLOW_WORK)/results/asap7/dar_lane/$(METAL_VARIANT)
+METAL_REP := $(FLOW_WORK)/reports/asap7/dar_lane/$(METAL_VARIANT)
+METAL_LOG := $(FLOW_WORK)/logs/asap7/dar_lane/$(METAL_VARIANT)
+METAL_DIR := $(FLOW_WORK)/objects/asap7/dar_lane/$(METAL_VARIANT)/eco
+METAL_ECO_REGISTER ?= u_out.tail_address\[0\]$$_DFF_P_
+METAL_ECO_PIN ?= D
+metal_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/dar_lane/config.mk WORK_HOME=$(FLOW_WORK) REV=final FLOW_VARIANT=$(METAL_VARIANT) \
+	DONT_USE_CELLS='$(DONT_USE)'
+METAL_SCRIPTS := $(addprefix $(FLOW_DIR)/,tcl/metal_eco_patch.tcl metal_eco_route.py metal_eco_splice.py \
+	tcl/metal_eco_load.tcl)
+
+$(METAL_RES)/6_final.gds: $(METAL_START_RES)/6_final.gds $(METAL_SCRIPTS)
+	rm -rf $(METAL_RES) $(METAL_REP) $(METAL_LOG) $(METAL_DIR)
+	mkdir -p $(METAL_RES) $(METAL_DIR)
+	$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_patch.tcl RUN_LOG_NAME_STEM=metal_patch \
+		METAL_ECO_START=$(METAL_START_RES)/6_final.odb METAL_ECO_REGISTER='$(METAL_ECO_REGISTER)' \
+		METAL_ECO_PIN=$(METAL_ECO_PIN) METAL_ECO_DIR=$(METAL_DIR)
+	$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/metal_eco_route.py RUN_LOG_NAME_STEM=metal_route METAL_ECO_DIR=$(METAL_DIR)
+	$(PYTHON) $(FLOW_DIR)/metal_eco_splice.py --patched $(METAL_DIR)/patched.def --routed $(METAL_DIR)/routed.def \
+		--nets $(METAL_DIR)/touched_nets.txt --out $(METAL_DIR)/spliced.def
+	$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_load.tcl RUN_LOG_NAME_STEM=metal_load METAL_ECO_DIR=$(METAL_DIR)
+	cp $(METAL_START_RES)/6_final.sdc $(METAL_RES)/6_1_fill.sdc
+	$(metal_orfs) do-6_final.sdc do-6_report do-gds
+
+# Extracted timing, the comparison with the start and a picture
+$(METAL_REP)/metal_eco.txt: $(METAL_RES)/6_final.gds $(FLOW_DIR)/tcl/report_final.tcl $(FLOW_DIR)/metal_eco_compare.py
+	$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/report_final.tcl RUN_LOG_NAME_STEM=report_final \
+		FUNC_SDC=$(PROJECT_ROOT)/constraints/dar_lane_func.sdc
+	openroad -python -exit $(FLOW_DIR)/metal_eco_compare.py --start $(METAL_START_RES)/6_final.odb \
+		--changed $(METAL_RES)/6_final.odb --report $@.new
+	mv $@.new $@
+	mkdir -p $(BUILD_DIR)/images
+	$(PYTHON_EXE) $(FLOW_DIR)/gds_image.py $(METAL_RES)/6_final.gds $(BUILD_DIR)/images/dar_lane-$(METAL_VARIANT)-routed.png \
+		--spares $(FLOW_WORK)/reports/asap7/dar_lane/final/spares.txt
+
+.PHONY: metal-eco-lane
+metal-eco-lane: $(METAL_REP)/metal_eco.txt
+	@cat $< $(METAL_REP)/final_summary.txt
+
+# The comparison must fail on a copy of the variant with one clock net's wires taken off
+.PHONY: metal-eco-negative
+metal-eco-negative: $(METAL_REP)/metal_eco.txt
+	openroad -python -exit $(FLOW_DIR)/metal_eco_compare.py --break-clock $(METAL_DIR)/broken.odb \
+		--start $(METAL_START_RES)/6_final.odb --changed $(METAL_RES)/6_final.odb --report $(METAL_DIR)/broken.txt \
+		> $(METAL_DIR)/broken.log 2>&1; \
+	if grep -q "FAIL [0-9]* clock nets changed" $(METAL_DIR)/broken.txt; then \
+		echo "metal-eco-negative: the comparison failed a clock net taken off, as it must"; \
+	else echo "metal-eco-negative: the comparison did not fail on a clock net taken off"; exit 1; fi

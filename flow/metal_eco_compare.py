@@ -3,42 +3,27 @@
 import argparse
 import sys
 
+import os
+
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from metal_eco_route import wire_boxes  # noqa: E402
 
 
 def wire_shapes(net):
     shapes = set()
     wire = net.getWire()
     if wire is not None:
-        iterator = odb.dbWireShapeItr()
-        iterator.begin(wire)
-        shape = odb.dbShape()
-        while iterator.next(shape):
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                shapes.add(("via " + via.getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-            else:
-                shapes.add((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+        shapes |= {(layer.getName(), x0, y0, x1, y1) for layer, x0, y0, x1, y1 in wire_boxes(wire)}
     for special in net.getSWires():
         for box in special.getWires():
-            layer = box.getTechLayer().getName() if box.getTechLayer() else "via " + box.getTechVia().getName()
-            shapes.add((layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            if box.getTechLayer() is not None:
+                shapes.add((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            else:
+                via = box.getBlockVia() or box.getTechVia()
+                shapes.add(("via " + via.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     return shapes
-
-
-def layer_of(shape, tech):
-    """A via counts on its cut layer"""
-    name = shape[0]
-    if not name.startswith("via "):
-        return name
-    via = tech.findVia(name[4:])
-    if via is None:
-        return name
-    for box in via.getBoxes():
-        layer = box.getTechLayer()
-        if layer is not None and layer.getType() == "CUT":
-            return layer.getName()
-    return name
 
 
 def load(path):
@@ -52,6 +37,8 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--changed", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--break-clock", help="take the first clock net's wires off the changed database first, "
+                        "and write the copy here (negative test)")
     args = parser.parse_args()
 
     print(f"metal_eco_compare: reading {args.start} and {args.changed}", flush=True)
@@ -59,7 +46,11 @@ def main():
     changed_db = load(args.changed)
     start = start_db.getChip().getBlock()
     changed = changed_db.getChip().getBlock()
-    tech = start_db.getTech()
+    if args.break_clock:
+        victim = next(net for net in changed.getNets() if net.getSigType() == "CLOCK" and net.getWire() is not None)
+        odb.dbWire_destroy(victim.getWire())
+        odb.write_db(changed_db, args.break_clock)
+        print(f"metal_eco_compare: took the wires off {victim.getName()}", flush=True)
 
     lines = []
     failures = []
@@ -79,7 +70,7 @@ def main():
         if old == new:
             continue
         rerouted.append(name)
-        layers |= {layer_of(shape, tech) for shape in old ^ new}
+        layers |= {shape[0] for shape in old ^ new}
         if is_clock:
             clock_changed.append(name)
 

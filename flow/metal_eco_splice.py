@@ -68,8 +68,12 @@ def main():
             sys.exit(1)
         wiring = routing(routed, *routed_entries[name])
         if wiring is None:
-            print(f"metal_eco_splice: FAIL net {name} has no wires in the routed DEF")
-            sys.exit(1)
+            pins = "".join(routed[routed_entries[name][0]:routed_entries[name][1] + 1]).count("(")
+            if pins > 1:
+                print(f"metal_eco_splice: FAIL net {name} has no wires in the routed DEF")
+                sys.exit(1)
+            print(f"metal_eco_splice: {name}: one pin, no wires")
+            continue
         body = "".join(patched[first:last + 1]).rstrip()
         replacements[first] = (last, body[:-1].rstrip() + "\n  " + wiring + " ;\n")
         print(f"metal_eco_splice: {name}: {wiring.count('NEW') + 1} wire segments")

@@ -29,6 +29,7 @@ PROJECT_STAGES = {
     "SPARE_REACH_UM": "place",
     "SPARE_VT": "place",
     "SPARE_CHANNEL_UM": "place",
+    "SPARE_PIN_MARGIN_UM": "place",
     "SHIFT_SDC": "report",
     "TYPICAL_LIB_FILES": "report",
 }

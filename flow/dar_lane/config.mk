@@ -30,6 +30,9 @@ export PDN_TCL = $(FLOW_DIR)/tcl/pdn_partition.tcl
 # The final revision keeps the base revision's pins, from the committed pin file
 ifeq ($(REV),final)
 export FOOTPRINT_TCL = $(FLOW_DIR)/dar_lane/pins.tcl
+# No spare cluster within 10 um of the pin edges, since the feed-through band and the pin columns run at their
+# routing capacity with the final drop
+export SPARE_PIN_MARGIN_UM = 10
 endif
 export MAX_ROUTING_LAYER = M6
 

@@ -87,6 +87,37 @@ foreach blockage [$block getBlockages] {
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Keep clusters off the pins where SPARE_PIN_MARGIN_UM asks for it
+# The final lane's first routed run with spares overflowed at global route in the 6 um next to its west pins,
+# where the feed-through band enters, with a cluster standing there.
+set pin_margin [expr {[info exists ::env(SPARE_PIN_MARGIN_UM)] ? round($::env(SPARE_PIN_MARGIN_UM) * $dbu) : 0}]
+if {$pin_margin > 0} {
+  set die [$block getDieArea]
+  set sides {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set gaps [list west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+          south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+        set side [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+        set b [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $sides $side]} {
+          lassign [dict get $sides $side] x0 y0 x1 y1
+          set b [list [expr {min($x0, [lindex $b 0])}] [expr {min($y0, [lindex $b 1])}] \
+            [expr {max($x1, [lindex $b 2])}] [expr {max($y1, [lindex $b 3])}]]
+        }
+        dict set sides $side $b
+      }
+    }
+  }
+  dict for {side b} $sides {
+    lassign $b x0 y0 x1 y1
+    lappend obstacles [list [expr {$x0 - $pin_margin}] [expr {$y0 - $pin_margin}] [expr {$x1 + $pin_margin}] \
+      [expr {$y1 + $pin_margin}]]
+  }
+}
+
 # A box is in a channel when the gap between the hard blocks on its two sides is narrower than the channel width
 proc spare_in_channel {b hard channel} {
   lassign $b x0 y0 x1 y1
