@@ -83,11 +83,6 @@ GRT_SETTINGS = $(REPAIR_SETTINGS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_prepa
 # 33 ps under hold at the fast corner. The other levels met hold there and keep their stage as it was.
 GRT_LEVEL_dar_lane_final = POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_hold.tcl GRT_HOLD_MARGIN_PS=15 GRT_HOLD_SETUP_PS=20
 GRT_EXTRA_dar_lane_final = $(FLOW_DIR)/tcl/grt_hold.tcl
-# The base lane with spares came out of detailed routing at 2.0 ps of hold (14.8 ps at global route) on quad and
-# fill inputs. The routed ECO's 62 delay cells then stopped the router with DRT-1231 on untouched scan pins, so
-# the base lane too gets its delay cells at global route, to a wider margin.
-GRT_LEVEL_dar_lane_base = POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_hold.tcl GRT_HOLD_MARGIN_PS=20 GRT_HOLD_SETUP_PS=20
-GRT_EXTRA_dar_lane_base = $(FLOW_DIR)/tcl/grt_hold.tcl
 
 # Port skew trim on the routed database for one level only (eco_port_skew.tcl): in the final lane, one branch of
 # eight leaves came 46.5 to 50.9 ps before the mean register arrival at SS, past sign-off's 46.85 ps on port

@@ -172,7 +172,38 @@ foreach inst $added {
     }
   }
 }
-puts "eco: destroyed the wires of $rerouted nets"
+
+# Route again the signal nets of the cells that a new cell abuts
+# On the base lane with spares, the router stopped with DRT-1231 on the scan pins of flops beside the new cells,
+# whose old wires left the pins no access point. Clock nets keep their wires.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(0.3 * $dbu)}]
+set neighbours 0
+foreach inst $added {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr neighbours
+      }
+    }
+  }
+}
+puts "eco: destroyed the wires of $rerouted nets of the new cells and $neighbours nets of their neighbours"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold_end.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_hold_drc.rpt -verbose 1
 if {![design_is_routed]} {
