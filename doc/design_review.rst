@@ -376,3 +376,65 @@ that covers it.
      - Brought in line.
      - The documents
      - fixed
+
+Spare cell review
+-----------------
+
+The spare plan (``doc/spec.rst``, spare cells) was worked through against the
+flow's own checks and the final lane's margins. Each case below fails without
+its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - SP-1
+     - Spare scan flops stand off the chains, so ``check_plan.py``'s count of
+       stitched flops against every scan flop fails, and their tied clock pins
+       raise an unclocked-register warning that fails ``check_gpl.tcl``.
+     - high
+     - Both checks count spares apart by their names. ``check_plan.py``
+       compares the stitched flops with the design's scan flops and fails a
+       spare flop on a chain or with an input that no tie cell drives.
+       ``check_gpl.tcl`` passes an unclocked-register warning only when every
+       pin it lists is a spare flop's clock.
+     - ``make ci-lane-gpl``, whose negative copy (a design flop's clock on a
+       spare tie net, and a chained flop renamed as a spare) fails both checks
+     - fixed
+   * - SP-2
+     - A ``dont_touch`` spare flop stops clock tree synthesis (ODB-0370).
+     - high
+     - Only the gates, the tie cells and the tie nets are ``dont_touch``. The
+       flop is left free, and its tied clock keeps it out of the tree.
+     - Every level's tree stage in ``make signoff``
+     - fixed
+   * - SP-3
+     - At 2% of area the spares would add about 3,800 cells and push the final
+       block past the 1.2 ratio of ``check-targets``.
+     - medium
+     - The clusters take about 1.1 to 1.5% of each partition's cell area. The
+       cell window judges the design's cells without spares, the estimate being
+       the design's, and ``check-targets`` reports the count and the ratio with
+       them beside it.
+     - ``make check-targets`` and ``check-targets-final``
+     - fixed
+   * - SP-4
+     - A metal-only reroute can move the lane's clock trunks and break its
+       insertion delay or its fit into the frozen top, while the lane's own
+       sign-off still passes.
+     - high
+     - The metal-only stage holds every net that the change does not touch as
+       special wires and compares every net with the start, failing on any
+       clock net that differs. The proof checks the lane insertion delay and
+       flat timing of the final top with the changed lanes.
+     - ``make metal-eco`` (sign-off with ``[frozen]`` base layers, pins and
+       outline, ``check-targets`` on the variant, flat timing in both modes at
+       SS and FF) and ``metal-eco-negative``
+     - open until ``make metal-eco`` has run
+

@@ -419,6 +419,13 @@ Chains of different levels are not balanced, and the lane's chains, about
 twice as long as those of ``dar_desc``, set the shift time. Each flop's ``QN``
 drives the next flop's ``SI``, so the data inverts at every stage.
 
+The spare flops (``spare_<cluster>_flop<k>``, ``flow/tcl/spares.tcl``) are on
+no chain. Their clock, data and scan inputs are tied low, and a metal-only
+change that uses one connects it to a clock net. ``make scan-flush`` counts
+them apart from the design's flops and fails on a flop named as a spare that
+is on a chain or whose clock is not on a tie cell. ``make flat-timing`` counts
+them as spare flops, not timed.
+
 Estimates
 ---------
 
@@ -458,16 +465,26 @@ hours. The views are not committed.
      - ``<level>.gds``, ``<level>.lef``, ``<level>_slow.lib``,
        ``<level>_typical.lib``, ``<level>_fast.lib``, ``<level>.v``,
        ``<level>_slow.spef``, ``<level>_typical.spef``,
-       ``<level>_fast.spef``, ``<level>_func.sdc``, ``<level>_shift.sdc``
+       ``<level>_fast.spef``, ``<level>_func.sdc``, ``<level>_shift.sdc``,
+       ``<level>_spares.txt``
    * - ``dar_top-base``, ``dar_top-final``
      - ``dar_top.gds``, ``dar_top.v``, ``dar_top_slow.spef``,
        ``dar_top_typical.spef``, ``dar_top_fast.spef``,
-       ``dar_top_func.sdc``, ``dar_top_shift.sdc``
+       ``dar_top_func.sdc``, ``dar_top_shift.sdc``, ``dar_top_spares.txt``
 
 The corners slow, typical and fast are SS, TT and FF. The netlists are the
 routed netlists with the scan chains stitched, and the top's GDS contains the
 partitions' layouts. The final top's netlist and SPEF are copies of the base
 top's.
+
+``<level>_spares.txt`` lists the level's own spare cells for metal-only
+changes. Each line gives an instance with its cell, the lower-left corner of
+the placed cell in um and its orientation, and a summary at the end gives the
+count and area of each kind. ``scripts/spare_list.py`` writes it from the
+routed database (``6_final.odb``) under ``build/spares/`` and fails if the
+database cannot be read or holds no spare cell. A partition's spares stand in
+its own list, not in the top's. The final top's list is the base top's, since
+the drop-in changes none of the top's own cells.
 
 ``manifest.json`` holds the commit of the checkout that ran the target, whether
 its tree was clean (with the changed paths if not), and for every file its
@@ -479,5 +496,5 @@ the folder, compare each file's SHA-256 with the manifest.
 The manifest step fails, and writes no manifest, if any view is missing or
 empty or if the folder holds a file that it does not list. ``make
 handoff-negative`` shows it failing on stand-in files with one view removed
-and one emptied. Sign-off reports are not part of the folder. They stand under
-``build/signoff/``.
+and one emptied, and the spare list failing on a stand-in database. Sign-off
+reports are not part of the folder. They stand under ``build/signoff/``.

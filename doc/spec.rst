@@ -1004,6 +1004,128 @@ partition.
 LVT is the main flavour. SLVT is used where timing needs it and kept under 28%
 of the cells.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries clusters of spare cells, so that a functional fix after
+tape-out needs new metal masks only. The flow places them after global placement
+and the scan stitch (``flow/tcl/spares.tcl``), as FIXED cells that detailed
+placement, the clock tree and the repairs work around.
+
+A cluster holds 15 LVT cells in two abutted rows, 3.40 µm wide and 0.54 µm tall,
+with 1.81 µm² of cell area. Every drive strength is one that the flow allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``TIELOx1``
+     - 1
+     - ties every spare input in the cluster low
+   * - ``INVx2``
+     - 2
+     - a polarity fix, a delay in a hold path, or the other half of a select
+   * - ``BUFx4``
+     - 1
+     - a long wire or a new fanout
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a valid, ready or enable term of a handshake
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a term with a priority or a clear
+   * - ``AOI22x1``
+     - 1
+     - a two-way select, with an inverter a 2:1 multiplexer
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - a sum bit of address arithmetic, or one bit of an equality compare
+   * - ``MAJx2``
+     - 1
+     - the carry of the same adder bit
+   * - ``SDFHx1``
+     - 1
+     - a pipeline register, the design's own scan flop
+
+An address bit (sum and carry) takes the XOR2 and MAJ of one cluster, a field
+compare takes one XNOR2 a bit with a NAND2 and NOR2 tree, and a retimed or added
+pipeline stage takes the flop of each cluster near the path. A fix of more than
+a few bits draws on neighbouring clusters.
+
+Amount and placement
+^^^^^^^^^^^^^^^^^^^^
+
+The cluster count is the larger of two numbers. One is 1.3% of the level's
+standard-cell area at global placement (``SPARE_SHARE``), which the tree and the
+repairs that follow bring to about 1.1% of the routed cell area. The other is
+what the stated reach needs: every placed standard cell of the logic region must
+have a cluster within 20 µm in a lane and within 25 µm in ``dar_desc`` and the
+top (``SPARE_REACH_UM``), measured from the cell's centre to the cluster's
+outline. In ``dar_desc`` and the top the logic stands in narrow strips between
+SRAMs or partitions, where a 20 µm reach would take about 2% of the cell area.
+
+Clusters are spread by farthest-point selection, each next cluster going to the
+free place nearest the cell farthest from every cluster so far, and then moved
+towards the centres of the cells they serve while the reach still holds. A place
+is free when both rows are clear of fixed cells and the cluster lies outside
+every keep-out (2.16 µm round each SRAM and partition) and outside every
+channel. A channel is a gap under 8 µm between two SRAMs or partitions, such as
+the top's 6 µm gaps between partitions and the 4.5 µm and 5 µm gaps between
+the descriptor partition's SRAM rows. The 10.8 µm lanes between that partition's
+SRAM pairs hold much of its logic and take clusters, clear of both keep-outs.
+Cells that stand in a channel are not counted in the reach, and the stage
+reports how many there are. In the top the clusters fall in the west arm, the
+band under ``dar_desc`` and the north and south strips, the only regions of the
+top's own logic. The stage fails when a counted cell is beyond the reach.
+
+Wiring and names
+^^^^^^^^^^^^^^^^
+
+Each cluster's ``TIELOx1`` ties every spare input low, and every spare output is
+left open. The gates, the tie cell and the tie net are ``dont_touch``. The flop is
+not, because a ``dont_touch`` flop stops the tree builder (ODB-0370).
+
+The spare flop stays off the scan chains, with its clock, data, scan input and
+scan enable tied low, so the tree builder and the scan stitch never see it and
+it is never shifted. A metal-only change that uses it cuts those pins from the
+tie net, joins its clock pin to the nearest leaf net of the clock tree (the leaf
+nets run through the whole logic region), and ties its scan enable to the
+level's scan enable or leaves it low. Such a flop is then off the chains, and the
+change says so, or it also takes the scan path through metal.
+
+Names follow ``spare_<cluster>_<kind><index>``, with the tie cell
+``spare_<cluster>_tielo`` driving net ``spare_<cluster>_tie`` (for example
+``spare_07_xor20``). The project's checks find spares by the pattern
+``^spare_\d+_`` and count them apart: the placement checks, scan flush, flat
+timing and the block targets, whose cell window judges the design's cells
+without spares and reports the count with them. ``make handoff`` writes a spare
+list per level with each instance, cell and location.
+
+Fill
+^^^^
+
+The spares are in place before detailed placement, so filler and decap cells
+fill only the sites left free around them. A metal-only change uses the spares
+where they stand, so no fill or other cell moves.
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+A fix is made on the routed database by a scripted stage of the kind that
+``make metal-eco`` runs on a scratch variant of the final lane. The netlist edit
+connects the spares and takes the wires off every net whose pins changed. Every
+other net is then turned into a special net with its own shapes as special
+wires, in a session read from DEF, and the router routes only the changed nets
+around them. Their wires are spliced into the edited DEF, which becomes the
+variant's database. The router alone would also move neighbouring wires and the
+clock trunks, whatever their wire type or ``dont_touch``, and the final lane's FF
+insertion delay has little room to its bound. The stage compares every net's
+shapes and every cell with the start, and fails when a clock net or a cell
+differs.
+
 Sizes and results
 -----------------
 
