@@ -173,39 +173,44 @@ foreach inst $added {
   }
 }
 
-# Route again the signal nets of the cells that a new cell abuts
-# On the base lane with spares, the router stopped with DRT-1231 on the scan pins of flops beside the new cells,
-# whose old wires left the pins no access point. Clock nets keep their wires.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(0.3 * $dbu)}]
-set neighbours 0
-foreach inst $added {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-      continue
+puts "eco: destroyed the wires of $rerouted nets"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold_end.rpt
+
+# Route, and take the wires off the nets of pins left without an access point before routing again
+# The router stopped with DRT-1231 on scan pins of untouched nets beside the new cells, on both lanes with spares.
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_hold_drc.rpt -verbose 1} message]
+  set messages [utl::redirectStringEnd]
+  puts $messages
+  if {!$failed} {
+    break
+  }
+  set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {set pin}]
+  if {$attempt >= 3 || ![llength $pins]} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  global_route -start_incremental
+  set cleared 0
+  foreach pin [lsort -unique $pins] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on $pin, which has no access point"
     }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr neighbours
-      }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
     }
   }
+  if {!$cleared} {
+    error "eco: DRT-1231 on [llength $pins] pins whose nets have no wires to take off"
+  }
+  puts "eco: DRT-1231 on [llength $pins] pins, took the wires off $cleared of their nets, routing again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold_retry.rpt
 }
-puts "eco: destroyed the wires of $rerouted nets of the new cells and $neighbours nets of their neighbours"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold_end.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_hold_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: nets left unrouted after the hold buffers"
 }
