@@ -405,7 +405,9 @@ METAL_RES := $(FLOW_WORK)/results/asap7/dar_lane/$(METAL_VARIANT)
 METAL_REP := $(FLOW_WORK)/reports/asap7/dar_lane/$(METAL_VARIANT)
 METAL_LOG := $(FLOW_WORK)/logs/asap7/dar_lane/$(METAL_VARIANT)
 METAL_DIR := $(FLOW_WORK)/objects/asap7/dar_lane/$(METAL_VARIANT)/eco
-METAL_ECO_REGISTER ?= u_out.tail_address\[0\]$$_DFF_P_
+# The register by its RTL name: the output copy of the first address bit, whose data comes straight from the
+# adder stage's register with more than 700 ps of setup slack at SS
+METAL_ECO_REGISTER ?= u_out.tail_address[0]
 METAL_ECO_PIN ?= D
 metal_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/dar_lane/config.mk WORK_HOME=$(FLOW_WORK) REV=final FLOW_VARIANT=$(METAL_VARIANT) \

@@ -4,8 +4,17 @@ read_db $::env(METAL_ECO_START)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the register pin and the net that drives it
-set register [$block findInst $::env(METAL_ECO_REGISTER)]
+# Find the register by its RTL name, with or without the suffix that synthesis gave its flop
+set wanted [string map {[ \\[ ] \\]} $::env(METAL_ECO_REGISTER)]
+set register [$block findInst $wanted]
+if {$register eq "NULL"} {
+  foreach inst [$block getInsts] {
+    if {[string first "${wanted}\$_" [$inst getName]] == 0} {
+      set register $inst
+      break
+    }
+  }
+}
 if {$register eq "NULL"} {
   error "metal_eco: no register $::env(METAL_ECO_REGISTER)"
 }
