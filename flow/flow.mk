@@ -426,6 +426,7 @@ $(METAL_RES)/6_final.gds: $(METAL_START_RES)/6_final.gds $(METAL_SCRIPTS)
 		--nets $(METAL_DIR)/touched_nets.txt --out $(METAL_DIR)/spliced.def
 	$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_load.tcl RUN_LOG_NAME_STEM=metal_load METAL_ECO_DIR=$(METAL_DIR)
 	cp $(METAL_START_RES)/6_final.sdc $(METAL_RES)/6_1_fill.sdc
+	cp $(METAL_START_RES)/6_final.sdc $(METAL_RES)/5_route.sdc
 	$(metal_orfs) do-6_final.sdc do-6_report do-gds
 
 # Extracted timing, the comparison with the start and a picture
