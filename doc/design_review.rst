@@ -436,5 +436,8 @@ its fix.
      - ``make metal-eco`` (sign-off with ``[frozen]`` base layers, pins and
        outline, ``check-targets`` on the variant, flat timing in both modes at
        SS and FF) and ``metal-eco-negative``
-     - open until ``make metal-eco`` has run
+     - stage passes: one change on the final lane rerouted 4 nets with all 728
+       clock nets unchanged and insertion delay unchanged
+       (``runs/2026-12-23-spares.rst``); the variant's sign-off and flat
+       timing with the final top are open
 

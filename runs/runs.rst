@@ -394,6 +394,50 @@ blank until a run reaches global or detailed routing.
      - 0
      - 2,102
      - ``2026-12-22-clean.rst``
+   * - 2026-12-23
+     - ``2c4477e``
+     - ``dar_lane`` base, spares, record build
+     - GDS; ``--record``: SIGNOFF PASS
+     - +4.4 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 3,750
+     - ``2026-12-23-spares.rst``
+   * - 2026-12-23
+     - ``2c4477e``
+     - ``dar_desc``, spares, record build
+     - GDS; ``--record``: SIGNOFF PASS
+     - +7.0 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0
+     - 2,483
+     - ``2026-12-23-spares.rst``
+   * - 2026-12-23
+     - ``2c4477e``
+     - ``dar_lane`` final, spares, record build
+     - GDS; ``--record``: SIGNOFF FAIL (slack)
+     - -2.3 (sign-off)
+     - -3.4 (flow report)
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 4,047
+     - ``2026-12-23-spares.rst``
+   * - 2026-12-23
+     - ``2c4477e``
+     - ``dar_top`` base, spares, record build
+     - GDS; sign-off not ended
+     - +16.5 (flow report)
+     - 0
+     - +6.6 (flow report)
+     - 0
+     - 0
+     - 2,141
+     - ``2026-12-23-spares.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.

@@ -5,54 +5,54 @@ dar_desc,bench_hit_window_end_ns,924
 dar_desc,bench_hit_window_start_ns,539
 dar_desc,bench_queued_table_fill_cycles,26
 dar_desc,bench_table_fill_cycles,14
-dar_desc,cell_area_um2,2431.9
+dar_desc,cell_area_um2,2483.13
 dar_desc,core_area_um2,15694.1
 dar_desc,die_area_um2,16248.9
 dar_desc,excepted_endpoints,0
 dar_desc,exceptions,1
-dar_desc,hold_slack_ns,0.005534
+dar_desc,hold_slack_ns,0.006185
 dar_desc,period_ns,0.937
-dar_desc,power_mw,54.4376
-dar_desc,setup_slack_ns,0.008841
+dar_desc,power_mw,54.5069
+dar_desc,setup_slack_ns,0.006995
 dar_desc,synth_cells,14498
 dar_desc,timed_endpoints,13594
-dar_desc,wire_length_um,228268
+dar_desc,wire_length_um,234063
 dar_lane-base,bench_hit_latency_cycles,8
 dar_lane-base,bench_hit_quads_per_lane_cycle,1
 dar_lane-base,bench_hit_window_end_ns,924
 dar_lane-base,bench_hit_window_start_ns,539
 dar_lane-base,bench_queued_table_fill_cycles,26
 dar_lane-base,bench_table_fill_cycles,14
-dar_lane-base,cell_area_um2,3699.54
+dar_lane-base,cell_area_um2,3749.89
 dar_lane-base,core_area_um2,9112.5
 dar_lane-base,die_area_um2,9598.31
 dar_lane-base,excepted_endpoints,0
 dar_lane-base,exceptions,1
-dar_lane-base,hold_slack_ns,0.008448
+dar_lane-base,hold_slack_ns,0.004846
 dar_lane-base,period_ns,0.937
-dar_lane-base,power_mw,12.9464
-dar_lane-base,setup_slack_ns,0.005279
+dar_lane-base,power_mw,12.9276
+dar_lane-base,setup_slack_ns,0.00435
 dar_lane-base,synth_cells,18720
 dar_lane-base,timed_endpoints,24222
-dar_lane-base,wire_length_um,163988
+dar_lane-base,wire_length_um,163511
 dar_lane-final,bench_hit_latency_cycles,9
 dar_lane-final,bench_hit_quads_per_lane_cycle,1
 dar_lane-final,bench_hit_window_end_ns,926
 dar_lane-final,bench_hit_window_start_ns,540
 dar_lane-final,bench_queued_table_fill_cycles,26
 dar_lane-final,bench_table_fill_cycles,14
-dar_lane-final,cell_area_um2,4001.03
+dar_lane-final,cell_area_um2,4046.55
 dar_lane-final,core_area_um2,9112.5
 dar_lane-final,die_area_um2,9598.31
 dar_lane-final,excepted_endpoints,0
 dar_lane-final,exceptions,1
-dar_lane-final,hold_slack_ns,0.009324
+dar_lane-final,hold_slack_ns,0.005714
 dar_lane-final,period_ns,0.937
-dar_lane-final,power_mw,13.6142
-dar_lane-final,setup_slack_ns,0.003588
+dar_lane-final,power_mw,13.5512
+dar_lane-final,setup_slack_ns,-0.002327
 dar_lane-final,synth_cells,20607
 dar_lane-final,timed_endpoints,25263
-dar_lane-final,wire_length_um,181284
+dar_lane-final,wire_length_um,179895
 dar_top-base,bench_hit_latency_cycles,8
 dar_top-base,bench_hit_quads_per_lane_cycle,1
 dar_top-base,bench_hit_window_end_ns,924
