@@ -439,5 +439,6 @@ its fix.
      - stage passes: one change on the final lane rerouted 4 nets with all 728
        clock nets unchanged and insertion delay unchanged
        (``runs/2026-12-23-spares.rst``); the variant's sign-off and flat
-       timing with the final top are open
+       timing with the final top are open, and its sign-off found one M2
+       corner-spacing violation of the rerouted tie net
 

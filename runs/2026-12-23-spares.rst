@@ -194,9 +194,20 @@ The variant's flow report gives the final lane's insertion delay unchanged,
 367.9 / 222.9 ps, and its setup miss unchanged (-2.3 ps on the same
 feed-through). The comparison failed on a copy with one clock net's wires
 taken off, as it must. The patch, routing, splice and load took about three
-minutes together. The variant's sign-off was started and had not ended when
-this record was written; ``check-targets`` and flat timing with the final top
-were not run on it.
+minutes together.
+
+The variant's sign-off (``signoff run signoff/dar_lane_metal.toml``, no flags)
+ended SIGNOFF FAIL. ``frozen`` passed 3 of 3 (base layers, pins and outline
+against the routed final lane), and ``equiv``, ``structure``, ``lvs`` and
+``clocks`` passed. ``slack`` failed on the final lane's own miss, and
+``routing`` failed once::
+
+    fail rules/Corner_Spacing/M2: 1 ... _01639_ and spare_03_tie at 11.403 146.169 um
+
+The rerouted tie net comes too close to a held net's M2 corner. The held
+shapes are taken from the wire's path shapes, and the router's patch shapes
+may be missing from them, which was not checked. ``check-targets`` and flat
+timing with the final top were not run on the variant.
 
 Pictures (spare clusters marked as magenta squares, from the record build):
 
@@ -215,3 +226,7 @@ Not run or open
 - The final lane's setup miss, and so the final top's levels check.
 - Own checks (scan flush, reset-x, flat timing, targets) were not run on
   these databases.
+- The metal-only variant's M2 corner-spacing violation between the rerouted
+  tie net and a held net.
+- The sign-off checks ``structure``, ``constrained``, ``equiv`` and ``clocks``
+  passed on both lanes with spares, so the tied spare flops needed no entry.
