@@ -204,7 +204,8 @@ $$($(1)_RES)/6_1_routed.odb: $$($(1)_RES)/5_1_grt.odb
 # Hold buffers go in only where a level's extracted hold is under 3 ps after the swaps, and then to 6 ps: flat
 # timing reads hold inside a partition a few ps worse than the partition's own run, whose clock port has an
 # ideal edge.
-$$($(1)_RES)/6_final.gds: $$($(1)_RES)/6_1_routed.odb $(FLOW_DIR)/tcl/eco_repair.tcl $(FLOW_DIR)/tcl/eco_apply.tcl \
+$$($(1)_RES)/6_final.gds: $$($(1)_RES)/6_1_routed.odb $(FLOW_DIR)/tcl/eco_repair.tcl $(FLOW_DIR)/tcl/eco_vt.tcl \
+		$(FLOW_DIR)/tcl/eco_apply.tcl \
 		$(FLOW_DIR)/tcl/eco_trim.tcl $(FLOW_DIR)/tcl/eco_hold.tcl $(FLOW_DIR)/tcl/clock_tools.tcl \
 		$(ECO_EXTRA_$(2)_$(3))
 	rm -f $$($(1)_RES)/6_final* $$($(1)_RES)/6_1_merged.gds $$($(1)_RES)/6_eco_trim.txt

@@ -214,6 +214,11 @@ for {set attempt 1} {1} {incr attempt} {
 if {![design_is_routed]} {
   error "eco: nets left unrouted after the hold buffers"
 }
+
+# Extract the new wires and swap threshold voltage where they slowed a path that shares a net with a hold buffer
+# (eco_vt.tcl). A swap keeps the footprint, so the wires stay as routed.
+source [file dirname [info script]]/eco_vt.tcl
+eco_routed_setup $::env(RESULTS_DIR)/6_eco_hold.spef 5
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
