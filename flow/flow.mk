@@ -413,8 +413,11 @@ METAL_ECO_PIN ?= D
 metal_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/dar_lane/config.mk WORK_HOME=$(FLOW_WORK) REV=final FLOW_VARIANT=$(METAL_VARIANT) \
 	DONT_USE_CELLS='$(DONT_USE)'
+# Route, splice and run the router's DRC on the spliced wiring; a violation with a rerouted net becomes a routing
+# blockage, grown by METAL_ECO_BLOCK_GROW_DBU, for the next of at most three routing sessions (metal_eco_check.tcl)
+METAL_ECO_BLOCK_GROW_DBU ?= 4
 METAL_SCRIPTS := $(addprefix $(FLOW_DIR)/,tcl/metal_eco_patch.tcl metal_eco_route.py metal_eco_splice.py \
-	tcl/metal_eco_load.tcl)
+	tcl/metal_eco_check.tcl tcl/metal_eco_load.tcl)
 
 $(METAL_RES)/6_final.gds: $(METAL_START_RES)/6_final.gds $(METAL_SCRIPTS)
 	rm -rf $(METAL_RES) $(METAL_REP) $(METAL_LOG) $(METAL_DIR)
@@ -422,9 +425,17 @@ $(METAL_RES)/6_final.gds: $(METAL_START_RES)/6_final.gds $(METAL_SCRIPTS)
 	$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_patch.tcl RUN_LOG_NAME_STEM=metal_patch \
 		METAL_ECO_START=$(METAL_START_RES)/6_final.odb METAL_ECO_REGISTER='$(METAL_ECO_REGISTER)' \
 		METAL_ECO_PIN=$(METAL_ECO_PIN) METAL_ECO_DIR=$(METAL_DIR)
-	$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/metal_eco_route.py RUN_LOG_NAME_STEM=metal_route METAL_ECO_DIR=$(METAL_DIR)
-	$(PYTHON) $(FLOW_DIR)/metal_eco_splice.py --patched $(METAL_DIR)/patched.def --routed $(METAL_DIR)/routed.def \
-		--nets $(METAL_DIR)/touched_nets.txt --out $(METAL_DIR)/spliced.def
+	for attempt in 1 2 3; do \
+		$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/metal_eco_route.py RUN_LOG_NAME_STEM=metal_route_$$attempt \
+			METAL_ECO_DIR=$(METAL_DIR) || exit 1; \
+		$(PYTHON) $(FLOW_DIR)/metal_eco_splice.py --patched $(METAL_DIR)/patched.def --routed $(METAL_DIR)/routed.def \
+			--nets $(METAL_DIR)/touched_nets.txt --out $(METAL_DIR)/spliced.def || exit 1; \
+		$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_check.tcl RUN_LOG_NAME_STEM=metal_check_$$attempt \
+			METAL_ECO_DIR=$(METAL_DIR) METAL_ECO_BLOCK_GROW_DBU=$(METAL_ECO_BLOCK_GROW_DBU) || exit 1; \
+		if [ ! -s $(METAL_DIR)/new_blocks.txt ]; then break; fi; \
+		if [ $$attempt = 3 ]; then echo "metal_eco: FAIL violations left after 3 routing sessions"; exit 1; fi; \
+		cat $(METAL_DIR)/new_blocks.txt >> $(METAL_DIR)/blocks.txt; \
+	done
 	$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_load.tcl RUN_LOG_NAME_STEM=metal_load METAL_ECO_DIR=$(METAL_DIR)
 	cp $(METAL_START_RES)/6_final.sdc $(METAL_RES)/6_1_fill.sdc
 	cp $(METAL_START_RES)/6_final.sdc $(METAL_RES)/5_route.sdc

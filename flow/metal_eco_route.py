@@ -69,6 +69,23 @@ def main():
         held += 1
     print(f"metal_eco: held {held} nets as {shapes} special shapes", flush=True)
 
+    # Routing blockages where the router's DRC found a rerouted net too near a held one (metal_eco_check.tcl)
+    blocks = 0
+    path = os.path.join(folder, "blocks.txt")
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                if not line.strip():
+                    continue
+                name, x0, y0, x1, y1 = line.split()
+                layer = block.getDataBase().getTech().findLayer(name)
+                if layer is None:
+                    print(f"metal_eco: FAIL no layer {name} for a blockage", flush=True)
+                    sys.exit(1)
+                odb.dbObstruction_create(block, layer, int(x0), int(y0), int(x1), int(y1))
+                blocks += 1
+    print(f"metal_eco: {blocks} routing blockages from earlier checks", flush=True)
+
     # Route the touched nets alone
     low = os.environ["MIN_ROUTING_LAYER"]
     high = os.environ["MAX_ROUTING_LAYER"]
@@ -88,6 +105,13 @@ def main():
     if violations:
         sys.exit(1)
     design.writeDef(os.path.join(folder, "routed.def"))
+
+    # The box around the new wires, where metal_eco_check.tcl runs the router's DRC
+    boxes = [box[1:] for name in touched if block.findNet(name).getWire() is not None
+             for box in wire_boxes(block.findNet(name).getWire())]
+    with open(os.path.join(folder, "touched_box.txt"), "w") as handle:
+        handle.write(f"{min(b[0] for b in boxes)} {min(b[1] for b in boxes)} "
+                     f"{max(b[2] for b in boxes)} {max(b[3] for b in boxes)}\n")
 
 
 if __name__ == "__main__":

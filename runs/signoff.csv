@@ -59,35 +59,35 @@ dar_top-base,bench_hit_window_end_ns,924
 dar_top-base,bench_hit_window_start_ns,539
 dar_top-base,bench_queued_table_fill_cycles,26
 dar_top-base,bench_table_fill_cycles,14
-dar_top-base,cell_area_um2,2101.68
+dar_top-base,cell_area_um2,2140.96
 dar_top-base,core_area_um2,72443.2
 dar_top-base,die_area_um2,73678.8
 dar_top-base,excepted_endpoints,624
 dar_top-base,exceptions,20
-dar_top-base,hold_slack_ns,0.006047
+dar_top-base,hold_slack_ns,0.005696
 dar_top-base,max_delays_ns,0.937
 dar_top-base,period_ns,0.937
-dar_top-base,power_mw,110.227
-dar_top-base,setup_slack_ns,0.012961
+dar_top-base,power_mw,110.261
+dar_top-base,setup_slack_ns,0.01655
 dar_top-base,synth_cells,11940
 dar_top-base,timed_endpoints,14918
-dar_top-base,wire_length_um,131734
+dar_top-base,wire_length_um,131454
 dar_top-final,bench_hit_latency_cycles,8
 dar_top-final,bench_hit_quads_per_lane_cycle,1
 dar_top-final,bench_hit_window_end_ns,924
 dar_top-final,bench_hit_window_start_ns,539
 dar_top-final,bench_queued_table_fill_cycles,26
 dar_top-final,bench_table_fill_cycles,14
-dar_top-final,cell_area_um2,2101.68
+dar_top-final,cell_area_um2,2140.96
 dar_top-final,core_area_um2,72443.2
 dar_top-final,die_area_um2,73678.8
 dar_top-final,excepted_endpoints,624
 dar_top-final,exceptions,18
-dar_top-final,hold_slack_ns,0.006047
+dar_top-final,hold_slack_ns,0.001944
 dar_top-final,max_delays_ns,0.937
 dar_top-final,period_ns,0.937
-dar_top-final,power_mw,112.908
-dar_top-final,setup_slack_ns,0.012961
+dar_top-final,power_mw,112.762
+dar_top-final,setup_slack_ns,0.01655
 dar_top-final,synth_cells,11940
 dar_top-final,timed_endpoints,15110
-dar_top-final,wire_length_um,131734
+dar_top-final,wire_length_um,131454
