@@ -1122,7 +1122,11 @@ wires, in a session read from DEF, and the router routes only the changed nets
 around them. Their wires are spliced into the edited DEF, which becomes the
 variant's database. The router alone would also move neighbouring wires and the
 clock trunks, whatever their wire type or ``dont_touch``, and the final lane's FF
-insertion delay has little room to its bound. The stage compares every net's
+insertion delay has little room to its bound. The router does not apply its
+corner-spacing rule to special shapes, so the stage runs the router's DRC on
+the spliced wiring around the changed nets, with every net regular again;
+each violation that involves a changed net becomes a routing blockage for the
+next routing session, at most three. The stage compares every net's
 shapes and every cell with the start, and fails when a clock net or a cell
 differs.
 
