@@ -208,7 +208,7 @@ $$($(1)_RES)/6_final.gds: $$($(1)_RES)/6_1_routed.odb $(FLOW_DIR)/tcl/eco_repair
 		$(FLOW_DIR)/tcl/eco_apply.tcl \
 		$(FLOW_DIR)/tcl/eco_trim.tcl $(FLOW_DIR)/tcl/eco_hold.tcl $(FLOW_DIR)/tcl/clock_tools.tcl \
 		$(ECO_EXTRA_$(2)_$(3))
-	rm -f $$($(1)_RES)/6_final* $$($(1)_RES)/6_1_merged.gds $$($(1)_RES)/6_eco_trim.txt
+	rm -f $$($(1)_RES)/6_final* $$($(1)_RES)/6_1_merged.gds $$($(1)_RES)/6_eco_trim.txt $$($(1)_RES)/6_eco_hold_swaps.txt
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc CTS_ROOT_PORT=clk $(CTS_LEVEL_$(2))
 	$(if $(ECO_CUT_TARGETS_$(2)_$(3)),$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_cut_trim.tcl \
@@ -219,9 +219,12 @@ $$($(1)_RES)/6_final.gds: $$($(1)_RES)/6_1_routed.odb $(FLOW_DIR)/tcl/eco_repair
 		ECO_PORT_TOLERANCE=$(ECO_PORT_TOLERANCE_$(2)_$(3)))
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS)
-	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply \
+		ECO_APPLY_DB=6_1_routed.odb ECO_APPLY_SWAPS=6_eco_swaps.txt
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc ECO_HOLD_TRIGGER_PS=3 ECO_HOLD_MARGIN_PS=6
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply_hold \
+		ECO_APPLY_DB=6_1_fill.odb ECO_APPLY_SWAPS=6_eco_hold_swaps.txt
 	$$($(1)_ORFS) $(ROUTE_SETTINGS) do-6_final.sdc do-6_report do-gds
 
 # Timing on extracted parasitics at each corner, and a picture of the routed level

@@ -1,11 +1,14 @@
 # Threshold-voltage swaps on the routed database
+#
+# ECO_APPLY_DB and ECO_APPLY_SWAPS name the database and the list in RESULTS_DIR: the routed repair's swaps go
+# onto 6_1_routed.odb, and the hold ECO's onto the 6_1_fill.odb that it wrote. The result is 6_1_fill.odb.
 
-read_db $::env(RESULTS_DIR)/6_1_routed.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_APPLY_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Swap each listed cell in place, keeping its wires
-set swaps [open $::env(RESULTS_DIR)/6_eco_swaps.txt]
+set swaps [open $::env(RESULTS_DIR)/$::env(ECO_APPLY_SWAPS)]
 set count 0
 while {[gets $swaps line] >= 0} {
   lassign $line name master_name

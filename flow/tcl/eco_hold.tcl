@@ -33,6 +33,7 @@ puts [format "eco: worst hold slack %.1f ps on the extracted wires" $worst]
 report_worst_slack -max -digits 1
 if {$worst >= $trigger} {
   puts "eco: no hold buffers needed"
+  close [open $::env(RESULTS_DIR)/6_eco_hold_swaps.txt w]
   exit
 }
 report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins} -digits 1
@@ -214,13 +215,33 @@ for {set attempt 1} {1} {incr attempt} {
 if {![design_is_routed]} {
   error "eco: nets left unrouted after the hold buffers"
 }
-
-# Extract the new wires and swap threshold voltage where they slowed a path that shares a net with a hold buffer
-# (eco_vt.tcl). A swap keeps the footprint, so the wires stay as routed.
-source [file dirname [info script]]/eco_vt.tcl
-eco_routed_setup $::env(RESULTS_DIR)/6_eco_hold.spef 5
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb with [llength $added] hold buffers"
+
+# Extract the new wires and swap threshold voltage where they slowed a path that shares a net with a hold buffer
+# (eco_vt.tcl), after the database is written: extraction drops the router's patches from the wires (a lane
+# written after it failed sign-off on thousands of M2 minimum-area and via-enclosure rules). The swaps keep the
+# footprint and go to a list that eco_apply.tcl applies to the written database in a session of its own.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+source [file dirname [info script]]/eco_vt.tcl
+eco_routed_setup $::env(RESULTS_DIR)/6_eco_hold.spef 5
+set swaps [open $::env(RESULTS_DIR)/6_eco_hold_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+  set old [dict get $masters [$inst getName]]
+  if {$old ne [$inst getMaster]} {
+    if {[$old getWidth] != [[$inst getMaster] getWidth]} {
+      error "eco: [$inst getName] changed its footprint to [[$inst getMaster] getName]"
+    }
+    puts $swaps [list [$inst getName] [[$inst getMaster] getName]]
+    incr count
+  }
+}
+close $swaps
+puts "eco: $count swaps in 6_eco_hold_swaps.txt"
