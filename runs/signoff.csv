@@ -53,6 +53,24 @@ dar_lane-final,setup_slack_ns,-0.002327
 dar_lane-final,synth_cells,20607
 dar_lane-final,timed_endpoints,25263
 dar_lane-final,wire_length_um,179895
+dar_lane-metal,bench_hit_latency_cycles,9
+dar_lane-metal,bench_hit_quads_per_lane_cycle,1
+dar_lane-metal,bench_hit_window_end_ns,926
+dar_lane-metal,bench_hit_window_start_ns,540
+dar_lane-metal,bench_queued_table_fill_cycles,26
+dar_lane-metal,bench_table_fill_cycles,14
+dar_lane-metal,cell_area_um2,4046.55
+dar_lane-metal,core_area_um2,9112.5
+dar_lane-metal,die_area_um2,9598.31
+dar_lane-metal,excepted_endpoints,0
+dar_lane-metal,exceptions,1
+dar_lane-metal,hold_slack_ns,0.005714
+dar_lane-metal,period_ns,0.937
+dar_lane-metal,power_mw,13.5514
+dar_lane-metal,setup_slack_ns,0.003528
+dar_lane-metal,synth_cells,20607
+dar_lane-metal,timed_endpoints,25263
+dar_lane-metal,wire_length_um,179915
 dar_top-base,bench_hit_latency_cycles,8
 dar_top-base,bench_hit_quads_per_lane_cycle,1
 dar_top-base,bench_hit_window_end_ns,924
