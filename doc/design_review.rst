@@ -423,7 +423,9 @@ its fix.
        the design's, and ``check-targets`` reports the count and the ratio with
        them beside it.
      - ``make check-targets`` and ``check-targets-final``
-     - fixed
+     - fixed: in the release 1.1 run the final block has 137,011 cells
+       without spares (ratio 1.171) and 139,141 with them (1.189)
+       (``runs/2026-12-23-release11.rst``)
    * - SP-4
      - A metal-only reroute can move the lane's clock trunks and break its
        insertion delay or its fit into the frozen top, while the lane's own
@@ -436,9 +438,11 @@ its fix.
      - ``make metal-eco`` (sign-off with ``[frozen]`` base layers, pins and
        outline, ``check-targets`` on the variant, flat timing in both modes at
        SS and FF) and ``metal-eco-negative``
-     - stage passes: one change on the final lane rerouted 4 nets with all 728
-       clock nets unchanged and insertion delay unchanged
-       (``runs/2026-12-23-spares.rst``); the variant's sign-off and flat
-       timing with the final top are open, and its sign-off found one M2
-       corner-spacing violation of the rerouted tie net
+     - fixed: ``make metal-eco`` on the release 1.1 build rerouted 4 nets
+       with all 728 clock nets unchanged; the variant's sign-off passed with
+       ``[frozen]`` 3 of 3, ``check-targets`` passed with insertion 367.9 /
+       222.9 ps, and flat timing of the final top with the variant's lanes
+       passed in both modes at SS and FF (``runs/2026-12-23-release11.rst``).
+       The router's DRC step of the stage found and removed one M2 corner
+       spacing that the held special shapes hid from the router
 

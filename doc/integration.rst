@@ -11,7 +11,7 @@ own and placed as abstracts in the top.
 
 Ports, formats and register fields are specified in the interface
 specification (``doc/interface.rst``) and are not repeated here. The README
-gives the status of each level and names release 1.0, and any open item stands
+gives the status of each level and names release 1.1 (and release 1.0), and any open item stands
 in ``signoff/pending``.
 
 Revisions
@@ -35,18 +35,19 @@ identical pins is the ``[frozen]`` check of the final lane's sign-off
 configuration, ``signoff/dar_lane_final.toml``, which compares the final lane's
 pins and their order on each edge (kinds ``pins`` and ``pin_order``) with the
 base lane's. It passes, with no change on either item, in the final lane's
-whole ``--release`` sign-off run of the release 1.0 run,
-``runs/2026-12-22-clean.rst``. The final top's ``[frozen]`` check against the
-base top passed on netlist, placement, clock tree, pins, outline and every
-routing layer, with 18 of 18 items, in the final top's whole sign-off run of
-the same record.
+whole ``--release`` sign-off run of the release 1.1 run,
+``runs/2026-12-23-release11.rst``, as in release 1.0. The final top's
+``[frozen]`` check against the base top passed on netlist, placement, clock
+tree, pins, outline and every routing layer, with 18 of 18 items, in the final
+top's whole sign-off run of the same record.
 
 Both revisions are signed off: every configuration passed ``signoff run
---release`` in the release 1.0 run (``runs/2026-12-22-clean.rst``). The final lane's clock arrives 6.0 ps earlier than the
-base lane's at SS and 5.8 ps later at FF, inside the lanes' ±10 ps insertion
-target at both corners (below). The final top's worst hold is +6.0 ps at FF,
-on the top's own ``axi_rid[1]`` to ``u_axi.r_main_id[1]`` path, as in the
-base top.
+--release`` in the release 1.1 run (``runs/2026-12-23-release11.rst``). The
+final lane's clock arrives 1.9 ps later than the base lane's at SS and 5.1 ps
+later at FF, inside the lanes' ±10 ps insertion target at both corners
+(below). The final top's worst hold is +1.9 ps at FF, on the path from lane 0's
+``miss_handle[11]`` output to ``u_miss.request_handle[0][11]``; the base top's
+is +5.7 ps, on its own ``axi_rid[2]`` to ``u_axi.r_skid_id[2]`` path.
 
 The top's SDC reads the revision from the environment variable ``REV``. Set
 ``REV=final`` when you time the final revision, because with ``REV=base``, the
@@ -195,7 +196,7 @@ mean arrival at its registers.
    * - SS, 0.63 V, 100 °C
      - 365 ps ±10 ps
      - 320 ps ±10 ps
-     - 461.7 ps
+     - 468.1 ps
    * - TT
      - no target
      - no target
@@ -203,28 +204,28 @@ mean arrival at its registers.
    * - FF
      - 222 ps ±10 ps
      - 199 ps ±10 ps
-     - 283.2 ps
+     - 287.6 ps
 
 Only the SS targets are built by padding. The FF targets are those of the
 padded and routed trees. The typical corner has no target, because it serves
 only the partitions' abstracts.
 
 ``T`` is the mean arrival at the top's own ``clk`` registers in the routed base
-top, from the flow's final report on extracted parasitics
-(``runs/2026-12-21-release.rst``, built again to the same figure in
-``runs/2026-12-22-clean.rst``), with the constraints' ``BUFx2`` driving
-the ``clk`` pin. The top's registers span 442.4 to 483.1 ps at SS and 270.3 to
-299.4 ps at FF. ``pclk`` has a tree of its own and is not balanced to ``clk``.
-Its registers stand at 94.7 ps at SS and 55.2 ps at FF (91.7 to 98.1 ps and
-52.1 to 58.5 ps). The final revision keeps the base top's trees, so it has the
+top, from the flow's final report on extracted parasitics in the release 1.1
+run (``runs/2026-12-23-release11.rst``), with the constraints' ``BUFx2`` driving
+the ``clk`` pin. The top's registers span 448.1 to 489.4 ps at SS and 273.6 to
+302.3 ps at FF. ``pclk`` has a tree of its own and is not balanced to ``clk``.
+Its registers stand at 95.4 ps at SS and 56.1 ps at FF (89.9 to 99.8 ps and
+50.5 to 60.3 ps). Release 1.0's top, without spares, had ``T`` = 461.7 / 283.2
+ps (``runs/2026-12-22-clean.rst``). The final revision keeps the base top's trees, so it has the
 same ``T`` within the lanes' tolerance.
 
 The partitions' figures after routing, from the same record: the base lane
-364.9 / 223.7 ps and ``dar_desc`` 317.3 / 195.3 ps (SS / FF). The final lane
-stands at 358.9 / 229.5 ps (``runs/2026-12-22-clean.rst``), -6.0 / +5.8 ps
-from the base lane, inside the lanes' ±10 ps target at both corners. Release
-1.0's final lane is the first with this figure: the final lane of
-``c044e74`` stood at 375.0 / 234.8 ps (``runs/2026-12-22-release.rst``). Each lane's registers are budgeted from the lane's
+366.0 / 217.8 ps and ``dar_desc`` 322.3 / 193.8 ps (SS / FF). The final lane
+stands at 367.9 / 222.9 ps, +1.9 / +5.1 ps from the base lane, inside the
+lanes' ±10 ps target at both corners. In release 1.0 the figures were 364.9 /
+223.7 ps (base lane), 358.9 / 229.5 ps (final lane) and 317.3 / 195.3 ps
+(``dar_desc``, ``runs/2026-12-22-clean.rst``). Each lane's registers are budgeted from the lane's
 own mean, so the ``quad*`` and ``addr*`` budgets move with each lane's offset
 from ``T``, which was within 9.1 ps at SS at the top's tree stage.
 
@@ -296,19 +297,20 @@ add, so the budget is shared out in the limits files (``ir_drop_pct``).
      - Power
    * - ``dar_top``
      - 1% (6.3 mV)
-     - 0.89% on VDD, 0.76% on VSS, M7 at 5.4 µm
-     - 110.2 mW
+     - 0.90% on VDD, 0.76% on VSS, M7 at 5.4 µm
+     - 110.3 mW base, 112.8 mW final
    * - ``dar_lane``, each
      - 2% (12.6 mV)
-     - 1.34% base, 1.10% final
+     - 0.41% base (VSS), 1.51% final (VSS)
      - 12.9 mW base, 13.6 mW final
    * - ``dar_desc``
      - 2% (12.6 mV)
-     - 1.47%
-     - 54.4 mW
+     - 1.47% (VDD)
+     - 54.5 mW
 
 The measured figures come from the sign-off ``ir`` and ``power`` checks of
-both revisions in the release 1.0 run, ``runs/2026-12-22-clean.rst``. The top's drop is worst
+both revisions in the release 1.1 run, ``runs/2026-12-23-release11.rst`` (release 1.0's lane
+drop was 1.34% base and 1.10% final). The top's drop is worst
 over the descriptor partition, where the partition's current runs along its M6
 pins to the nearest M7 via; with the M7 pitch halved from 10.8 µm to 5.4 µm it
 is within the top's 1% (it was 1.61% on VSS at 10.8 µm in

@@ -438,6 +438,94 @@ blank until a run reaches global or detailed routing.
      - 0
      - 2,141
      - ``2026-12-23-spares.rst``
+   * - 2026-12-23
+     - ``0591bdf``
+     - ``dar_lane`` base, clean checkout, release attempt
+     - GDS; ``--release``: SIGNOFF FAIL (routing, drc, lvs: patches lost)
+     - +5.1 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 3,750
+     - ``2026-12-23-release11.rst``
+   * - 2026-12-23
+     - ``0591bdf``
+     - ``dar_lane`` final, clean checkout, release attempt
+     - GDS; ``--release``: SIGNOFF FAIL (routing, drc, lvs: patches lost)
+     - +3.5 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 4,047
+     - ``2026-12-23-release11.rst``
+   * - 2026-12-23
+     - ``28314af``
+     - ``dar_lane`` base, clean checkout, ``make signoff SIGNOFF_FLAGS=--release`` (release 1.1)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +5.1 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 3,750
+     - ``2026-12-23-release11.rst``
+   * - 2026-12-23
+     - ``28314af``
+     - ``dar_desc``, clean checkout (release 1.1)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +7.0 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0
+     - 2,483
+     - ``2026-12-23-release11.rst``
+   * - 2026-12-23
+     - ``28314af``
+     - ``dar_lane`` final, clean checkout (release 1.1)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +3.5 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 4,047
+     - ``2026-12-23-release11.rst``
+   * - 2026-12-23
+     - ``28314af``
+     - ``dar_top`` base, clean checkout (release 1.1)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +16.5 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 2,141
+     - ``2026-12-23-release11.rst``
+   * - 2026-12-23
+     - ``28314af``
+     - ``dar_top`` final (drop-in), clean checkout (release 1.1)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +16.5 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 2,141
+     - ``2026-12-23-release11.rst``
+   * - 2026-12-23
+     - ``28314af``
+     - ``dar_lane`` final_metal, metal-only variant, ``make metal-eco``
+     - GDS; sign-off: SIGNOFF PASS (``make metal-eco``)
+     - +3.5 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 4,047
+     - ``2026-12-23-release11.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.

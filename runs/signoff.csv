@@ -48,8 +48,8 @@ dar_lane-final,excepted_endpoints,0
 dar_lane-final,exceptions,1
 dar_lane-final,hold_slack_ns,0.005714
 dar_lane-final,period_ns,0.937
-dar_lane-final,power_mw,13.5512
-dar_lane-final,setup_slack_ns,-0.002327
+dar_lane-final,power_mw,13.5513
+dar_lane-final,setup_slack_ns,0.003528
 dar_lane-final,synth_cells,20607
 dar_lane-final,timed_endpoints,25263
 dar_lane-final,wire_length_um,179895
