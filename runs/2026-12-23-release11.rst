@@ -156,7 +156,7 @@ CI
 
 ``.ci/run`` with an empty ``HOME`` on clean clones: ``0591bdf`` passed (exit
 0, 04:10 to 04:22 UTC, beside the first release attempt), ``28314af`` passed
-(exit 0, 06:05 to about 06:20 UTC, beside the release run), and ``15e04b9``,
+(exit 0, 06:05 to 06:17 UTC, beside the release run), and ``15e04b9``,
 which adds only records, docs and ``runs/signoff.csv`` rows, passed (exit 0,
 09:07 to 09:18 UTC).
 
