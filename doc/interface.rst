@@ -137,7 +137,7 @@ Bits       Field
 39:0       Texture base, in 256-byte units
 47:40      Format (table below)
 49:48      Swizzle mode: 0 linear, 1 standard 64 KiB tiles, 2 Morton,
-           3 reserved and decoded as linear
+           3 reserved (decoded as linear, or failed in the checked state)
 52:50      Linear row pitch alignment ``a``: a row starts on a multiple of
            ``64 * 2**a`` bytes
 55:53      Reserved
@@ -169,6 +169,12 @@ Format code  Name                          log2 bytes per texel
 0x0C         RG11B10_FLOAT                 2
 other        reserved                      0
 ===========  ============================  =======================
+
+In the base and final revisions a reserved code is decoded as one byte a texel.
+In the ``checked`` state a descriptor with a reserved format code (0x00, or
+0x0D to 0xFF) or swizzle mode 3 fails its fetch as an AXI error reply does: the
+lanes get the all-zero table with the failed bit, the descriptor is not kept as
+built, and ``STATUS.ERROR`` and ``FAIL`` report the handle.
 
 Level word (64 bits)
 ~~~~~~~~~~~~~~~~~~~~

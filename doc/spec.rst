@@ -55,6 +55,13 @@ partition stay exactly as signed off. The sign-off names are ``dar_lane``,
 ``dar_desc`` and ``dar_top``, and the revisions run as the variants
 ``dar_lane-base``, ``dar_lane-final``, ``dar_top-base`` and ``dar_top-final``.
 
+A third state, ``checked``, is the final revision with the descriptor check of
+*Descriptor check* below in the top. It is made in metal alone on the routed
+final top, from the spare cells, so the final revision's cells and places stay
+as its masks have them. Its RTL is the final RTL with ``eco/dar_top_check.patch``
+applied, and it runs as ``dar_top-checked`` with the final lane and
+``dar_desc``. The base and final revisions do not check descriptors.
+
 The number of resident slots per lane is the parameter ``SLOTS`` of
 ``dar_lane``. Any value from 10 to 16 is accepted. It moves the hit rate but not
 the throughput. The value is fixed later, from the first synthesis and the
@@ -389,6 +396,27 @@ quad on the handle misses and asks again while quads already bound to the slot
 use the all-zero table. ``STATUS.ERROR`` is set and ``FAIL`` holds the first
 failed handle. A fetch while no heap base has been written since the last
 ``presetn`` fails the same way without an AXI read.
+
+Descriptor check
+~~~~~~~~~~~~~~~~
+
+In the ``checked`` state a descriptor read from the L2 is invalid when its
+format code is reserved (0x00, or 0x0D to 0xFF) or its swizzle mode is 3.
+Reserved bits stay ignored. An invalid descriptor fails its fetch exactly as an
+AXI error reply does. The lanes that asked get the all-zero table with the
+failed bit and clear that slot's tag-valid bit, ``dar_desc`` does not mark the
+descriptor as built, so the next miss on the handle fetches it again, and
+``STATUS.ERROR`` and ``FAIL`` report it as any failed fetch. A reply that is
+both an AXI error and invalid is one failed fetch.
+
+The check reads the registered read reply (``r_main_data[49:40]``) and is ORed
+into the reply's error bit ahead of the reply register (``reply_error``) and the
+error-report register (``error_valid``). No port, register, partition or lane
+changes. The scan chain keeps its order, because the next scan input after
+``r_main_error`` stays on that register's own output.
+
+In the base and final revisions a reserved format code is decoded as one byte
+a texel and swizzle mode 3 as linear, and the descriptor is sampled.
 
 The APB registers are ``CTRL``, ``STATUS``, ``HEAP_LO``, ``HEAP_HI`` and
 ``FAIL`` on the ``pclk`` side, and the counters ``LOOKUPS``, ``FETCHES``,

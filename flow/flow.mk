@@ -269,6 +269,22 @@ ifeq ($(REV),final)
 $(FLOW_WORK)/objects/asap7/dar_lane/final/vars.sh: $(FINAL_RTL)/.patched
 endif
 
+# Checked state: a copy of the final RTL with the descriptor check (eco/dar_top_check.patch)
+CHECKED_PATCH := $(PROJECT_ROOT)/eco/dar_top_check.patch
+CHECKED_ROOT := $(BUILD_DIR)/checked
+CHECKED_RTL := $(CHECKED_ROOT)/rtl
+
+$(CHECKED_RTL)/.patched: $(FINAL_RTL)/.patched $(CHECKED_PATCH)
+	rm -rf $(CHECKED_RTL)
+	mkdir -p $(CHECKED_ROOT)
+	cp -r $(FINAL_RTL) $(CHECKED_RTL)
+	rm $(CHECKED_RTL)/.patched
+	patch -d $(CHECKED_ROOT) -p1 --no-backup-if-mismatch < $(CHECKED_PATCH)
+	touch $@
+
+.PHONY: checked-rtl
+checked-rtl: $(CHECKED_RTL)/.patched
+
 $(eval $(call level_rules,lane,dar_lane,$(REV),))
 $(eval $(call level_rules,desc,dar_desc,base,))
 $(eval $(call level_rules,top,dar_top,base,$(BUILD_DIR)/abstract/dar_lane-base/dar_lane.lef \
@@ -468,3 +484,94 @@ metal-eco-negative: $(METAL_REP)/metal_eco.txt
 	if grep -q "FAIL [0-9]* clock nets changed" $(METAL_DIR)/broken.txt; then \
 		echo "metal-eco-negative: the comparison failed a clock net taken off, as it must"; \
 	else echo "metal-eco-negative: the comparison did not fail on a clock net taken off"; exit 1; fi
+
+# Checked top: synthesis of the checked RTL, the netlist patch on spare cells and the metal-only stage
+# The start is the final top, built in this folder from the same inputs as the final revision. The checked top has
+# a configuration of its own (flow/dar_top_checked/config.mk), so that no fingerprint of the base or final top
+# changes.
+CHECKED_VARIANT := checked
+CHECKED_RES := $(FLOW_WORK)/results/asap7/dar_top/$(CHECKED_VARIANT)
+CHECKED_OBJ := $(FLOW_WORK)/objects/asap7/dar_top/$(CHECKED_VARIANT)
+CHECKED_REP := $(FLOW_WORK)/reports/asap7/dar_top/$(CHECKED_VARIANT)
+CHECKED_LOG := $(FLOW_WORK)/logs/asap7/dar_top/$(CHECKED_VARIANT)
+CHECKED_STAMP := $(CHECKED_OBJ)/stamps
+CHECKED_DIR := $(CHECKED_OBJ)/eco
+checked_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/dar_top_checked/config.mk WORK_HOME=$(FLOW_WORK) REV=final \
+	FLOW_VARIANT=$(CHECKED_VARIANT) DONT_USE_CELLS='$(DONT_USE)'
+
+$(CHECKED_OBJ)/vars.sh: $(CHECKED_RTL)/.patched FORCE
+	@$(checked_orfs) vars >/dev/null
+
+$(CHECKED_STAMP)/synth: $(CHECKED_OBJ)/vars.sh FORCE
+	@mkdir -p $(dir $@)
+	@$(checked_orfs) $(CHECKED_RES)/clock_period.txt >/dev/null
+	@$(PYTHON) $(FLOW_DIR)/stage_hash.py synth $< --list $@.inputs > $@.new
+	$(call update_stamp,$@)
+
+# Synthesis of the checked top, which sign-off takes as files.synth
+$(CHECKED_RES)/1_2_yosys.v: $(CHECKED_STAMP)/synth
+	rm -f $(CHECKED_RES)/1_*
+	$(checked_orfs) $(CHECKED_RES)/clock_period.txt
+	$(checked_orfs) do-yosys-canonicalize do-yosys
+	@grep -E "Chip area|cells$$" $(CHECKED_REP)/synth_stat.txt | tail -3
+
+.PHONY: checked-synth
+checked-synth: $(CHECKED_RES)/1_2_yosys.v
+
+# Netlist patch on the routed final top: the template of flow/metal_eco_top.py, checked against the final and
+# checked syntheses, on the nearest free spares, then the path from the reply registers through the spares'
+# places at SS on placement estimates, before routing
+CHECKED_START_RES := $(DROPIN_RES)
+CHECKED_SCRIPTS := $(addprefix $(FLOW_DIR)/,metal_eco_top.py tcl/metal_eco_budget.tcl metal_eco_route.py \
+	metal_eco_splice.py tcl/metal_eco_check.tcl tcl/metal_eco_load.tcl)
+
+$(CHECKED_DIR)/patched.def: $(CHECKED_START_RES)/6_final.gds $(CHECKED_RES)/1_2_yosys.v $(CHECKED_SCRIPTS)
+	rm -rf $(CHECKED_DIR) $(CHECKED_RES)/[2-6]_*
+	mkdir -p $(CHECKED_DIR)
+	$(checked_orfs) run RUN_SCRIPT=$(FLOW_DIR)/metal_eco_top.py RUN_LOG_NAME_STEM=metal_patch \
+		METAL_ECO_START=$(CHECKED_START_RES)/6_final.odb METAL_ECO_DIR=$(CHECKED_DIR) \
+		METAL_ECO_FINAL_SYNTH=$(CHECKED_START_RES)/1_2_yosys.v METAL_ECO_CHECKED_SYNTH=$(CHECKED_RES)/1_2_yosys.v
+	$(checked_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_budget.tcl RUN_LOG_NAME_STEM=metal_budget \
+		METAL_ECO_DIR=$(CHECKED_DIR) METAL_ECO_SDC=$(CHECKED_START_RES)/6_final.sdc
+
+.PHONY: checked-patch
+checked-patch: $(CHECKED_DIR)/patched.def
+
+# Route the changed nets with every other net held, as on the lane, then the final database, views and GDS
+$(CHECKED_RES)/6_final.gds: $(CHECKED_DIR)/patched.def
+	rm -f $(CHECKED_RES)/[2-6]_* $(CHECKED_DIR)/blocks.txt
+	for attempt in 1 2 3; do \
+		$(checked_orfs) run RUN_SCRIPT=$(FLOW_DIR)/metal_eco_route.py RUN_LOG_NAME_STEM=metal_route_$$attempt \
+			METAL_ECO_DIR=$(CHECKED_DIR) || exit 1; \
+		$(PYTHON) $(FLOW_DIR)/metal_eco_splice.py --patched $(CHECKED_DIR)/patched.def \
+			--routed $(CHECKED_DIR)/routed.def --nets $(CHECKED_DIR)/touched_nets.txt \
+			--out $(CHECKED_DIR)/spliced.def || exit 1; \
+		$(checked_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_check.tcl RUN_LOG_NAME_STEM=metal_check_$$attempt \
+			METAL_ECO_DIR=$(CHECKED_DIR) METAL_ECO_BLOCK_GROW_DBU=$(METAL_ECO_BLOCK_GROW_DBU) || exit 1; \
+		if [ ! -s $(CHECKED_DIR)/new_blocks.txt ]; then break; fi; \
+		if [ $$attempt = 3 ]; then echo "metal_eco: FAIL violations left after 3 routing sessions"; exit 1; fi; \
+		cat $(CHECKED_DIR)/new_blocks.txt >> $(CHECKED_DIR)/blocks.txt; \
+	done
+	$(checked_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_load.tcl RUN_LOG_NAME_STEM=metal_load \
+		METAL_ECO_DIR=$(CHECKED_DIR)
+	cp $(CHECKED_START_RES)/6_final.sdc $(CHECKED_RES)/6_1_fill.sdc
+	cp $(CHECKED_START_RES)/6_final.sdc $(CHECKED_RES)/5_route.sdc
+	$(checked_orfs) do-6_final.sdc do-6_report do-gds
+
+# Extracted timing, the comparison with the start and a picture with the used spares
+$(CHECKED_REP)/metal_eco.txt: $(CHECKED_RES)/6_final.gds $(FLOW_DIR)/tcl/report_final.tcl $(FLOW_DIR)/metal_eco_compare.py \
+		$(FLOW_DIR)/checked_image.py
+	$(checked_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/report_final.tcl RUN_LOG_NAME_STEM=report_final \
+		FUNC_SDC=$(PROJECT_ROOT)/constraints/dar_top_func.sdc
+	openroad -python -exit $(FLOW_DIR)/metal_eco_compare.py --start $(CHECKED_START_RES)/6_final.odb \
+		--changed $(CHECKED_RES)/6_final.odb --report $@.new --shapes $(CHECKED_DIR)/rerouted_shapes.txt
+	mv $@.new $@
+	mkdir -p $(BUILD_DIR)/images
+	$(PYTHON_EXE) $(FLOW_DIR)/checked_image.py $(CHECKED_RES)/6_final.gds $(BUILD_DIR)/images/dar_top-checked-routed.png \
+		--spares $(FLOW_WORK)/reports/asap7/dar_top/base/spares.txt --used $(CHECKED_DIR)/spares_used.txt \
+		--wires $(CHECKED_DIR)/rerouted_shapes.txt
+
+.PHONY: checked-top
+checked-top: $(CHECKED_REP)/metal_eco.txt
+	@cat $< $(CHECKED_REP)/final_summary.txt

@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--changed", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--shapes", help="write the new shapes of the rerouted nets here (layer and box in um)")
     parser.add_argument("--break-clock", help="take the first clock net's wires off the changed database first, "
                         "and write the copy here (negative test)")
     args = parser.parse_args()
@@ -58,6 +59,7 @@ def main():
     layers = set()
     clock_nets = 0
     clock_changed = []
+    new_shapes = []
     names = {net.getName() for net in start.getNets()} | {net.getName() for net in changed.getNets()}
     for name in sorted(names):
         before = start.findNet(name)
@@ -71,6 +73,7 @@ def main():
             continue
         rerouted.append(name)
         layers |= {shape[0] for shape in old ^ new}
+        new_shapes += [shape for shape in new - old if not shape[0].startswith("via ")]
         if is_clock:
             clock_changed.append(name)
 
@@ -98,6 +101,12 @@ def main():
     lines.append(f"instances moved, resized or removed: {len(moved)}, added: {len(added)}")
     if moved or added:
         failures.append(f"{len(moved)} instances moved, resized or removed and {len(added)} added")
+
+    if args.shapes:
+        scale = changed.getDbUnitsPerMicron()
+        with open(args.shapes, "w") as handle:
+            for layer, x0, y0, x1, y1 in new_shapes:
+                handle.write(f"{layer} {x0 / scale:.3f} {y0 / scale:.3f} {x1 / scale:.3f} {y1 / scale:.3f}\n")
 
     for failure in failures:
         lines.append(f"FAIL {failure}")

@@ -1,0 +1,51 @@
+# Checked top, budget of the patch before routing
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(METAL_ECO_DIR)/patched.def
+
+# Estimate every net from placement, the clock nets too
+set ::clock_tree_built 1
+read_sdc $::env(METAL_ECO_SDC)
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+
+# Report the paths through the new output net at SS and FF
+set report $::env(METAL_ECO_DIR)/budget.txt
+set output descriptor_check_failed_n
+if {[get_nets -quiet $output] eq ""} {
+  error "metal_eco: no net $output in patched.def"
+}
+set worst {}
+foreach {corner delay} {slow max fast min} {
+  foreach register {u_axi.reply_error u_axi.error_valid} {
+    set endpoints [get_pins -quiet "${register}\$*/D"]
+    if {[llength $endpoints] != 1} {
+      error "metal_eco: [llength $endpoints] data pins on $register"
+    }
+    set paths [find_timing_paths -through [get_nets $output] -to $endpoints -path_delay $delay -corner $corner]
+    if {![llength $paths]} {
+      error "metal_eco: no $delay path through $output to $register at $corner"
+    }
+    set slack [expr {[get_property [lindex $paths 0] slack]}]
+    lappend worst "$corner $delay $register [format %.1f $slack]"
+    report_checks -through [get_nets $output] -to $endpoints -path_delay $delay -corner $corner \
+      -format full_clock_expanded -fields {cap slew fanout} -digits 1 >> $report
+  }
+}
+set handle [open $report a]
+foreach line $worst {
+  puts $handle "budget: $line ps"
+  puts "metal_eco: budget $line ps"
+}
+close $handle
+foreach line $worst {
+  if {[lindex $line 3] < 0} {
+    error "metal_eco: the patch misses [lindex $line 1] timing at [lindex $line 0] on placement estimates: $line"
+  }
+}
