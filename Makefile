@@ -35,6 +35,11 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 ci-function-dar_lane_final: $(FINAL_RTL)/.patched
 	signoff run signoff/dar_lane_final.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/ci/function-dar_lane_final
 
+# The checked top's checks read the checked copy of the RTL
+.PHONY: ci-function-dar_top_checked
+ci-function-dar_top_checked: $(CHECKED_RTL)/.patched
+	signoff run signoff/dar_top_checked.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/ci/function-dar_top_checked
+
 # Constraints and taps before routing: the lane on its placed database, the others on their netlists
 .PHONY: ci-early-dar_lane ci-early-dar_desc ci-early-dar_top
 ci-early-dar_lane: lane-gpl
@@ -47,7 +52,7 @@ ci-early-dar_top: top-synth
 	signoff run signoff/dar_top.toml -j $(SIGNOFF_JOBS) --early $(top_RES)/1_2_yosys.v --out build/ci/early-dar_top
 
 # Everything that CI runs: the three source-only checks and the flow side by side, each with its own log
-CI_JOBS := $(addprefix ci-function-,$(LEVELS)) ci-function-dar_lane_final ci-flow
+CI_JOBS := $(addprefix ci-function-,$(LEVELS)) ci-function-dar_lane_final ci-function-dar_top_checked ci-flow
 
 .PHONY: ci ci-flow
 ci-flow: ci-lane-gpl $(addprefix ci-early-,$(LEVELS))
@@ -72,15 +77,18 @@ ci: cases-check
 # Sign-off of both revisions
 # Each configuration is built to GDS from the committed sources, the command runs whole on it, and the
 # project's own checks follow for each revision. A failure is reported at the end, after every run has had its
-# turn. The final revision is the final lane and the base top with that lane dropped in; dar_desc is shared.
-CONFIGS := dar_lane dar_desc dar_top dar_lane_final dar_top_final
+# turn. The final revision is the final lane and the base top with that lane dropped in; dar_desc is shared. The
+# checked top is the final top with the descriptor check routed in metal alone on its spare cells.
+CONFIGS := dar_lane dar_desc dar_top dar_lane_final dar_top_final dar_top_checked
 SIGNOFF_OUT_dar_lane := build/signoff/dar_lane-base
 SIGNOFF_OUT_dar_desc := build/signoff/dar_desc
 SIGNOFF_OUT_dar_top := build/signoff/dar_top-base
 SIGNOFF_OUT_dar_lane_final := build/signoff/dar_lane-final
 SIGNOFF_OUT_dar_top_final := build/signoff/dar_top-final
+SIGNOFF_OUT_dar_top_checked := build/signoff/dar_top-checked
 OWN_CHECKS := scan-flush reset-x flat-timing check-targets
 OWN_CHECKS_final := scan-flush-final reset-x-final flat-timing-final check-targets-final
+OWN_CHECKS_checked := scan-flush-checked reset-x-checked flat-timing-checked check-targets-checked
 
 .PHONY: signoff $(addprefix signoff-,$(CONFIGS)) $(addprefix build-,$(CONFIGS))
 build-dar_lane: lane-route lane-abstract
@@ -90,12 +98,15 @@ build-dar_lane_final: $(INSERTION_STAMP)
 	$(MAKE) --no-print-directory REV=final lane-route lane-abstract
 build-dar_top_final: build-dar_top build-dar_lane_final
 	$(MAKE) --no-print-directory REV=final top-final-dropin
+build-dar_top_checked: build-dar_top_final
+	$(MAKE) --no-print-directory checked-top
 
 # The top's levels check reads the partitions' reports, so they run first. SIGNOFF_FLAGS takes --record, or
 # --release for a release run once the record holds the run's figures (the two cannot be combined).
 SIGNOFF_FLAGS ?=
 signoff-dar_top: signoff-dar_lane signoff-dar_desc
 signoff-dar_top_final: signoff-dar_desc signoff-dar_lane_final
+signoff-dar_top_checked: signoff-dar_desc signoff-dar_lane_final
 $(addprefix signoff-,$(CONFIGS)): signoff-%: build-%
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*) \
@@ -110,19 +121,33 @@ flat-timing-final:
 check-targets-final:
 	$(MAKE) --no-print-directory TARGETS_REVISION=final TARGETS_OUT=build/targets/final check-targets
 
+# Own checks of the checked top, with four final lanes and dar_desc. Its SDC reads REV=final, and the spares that
+# its change used count as design cells.
+FLAT_CHECKED_DIR ?= $(FLAT_RESULTS)/dar_top/checked
+FLAT_CHECKED_OUT ?= $(FLAT_ROOT)/build/flat/dar_top-checked
+
+.PHONY: flat-timing-checked check-targets-checked
+flat-timing-checked:
+	$(MAKE) --no-print-directory FLAT_REV=final FLAT_TOP_DIR=$(FLAT_CHECKED_DIR) \
+		FLAT_OUT=$(FLAT_CHECKED_OUT) flat-timing
+
+check-targets-checked:
+	$(MAKE) --no-print-directory TARGETS_REVISION=checked TARGETS_SPARES_USED=$(TARGETS_CHECKED_SPARES_USED) \
+		TARGETS_OUT=build/targets/checked check-targets
+
 # Run the own checks one after another beside the top's sign-off runs
 # Each check is a make of its own, and two of them at once would rewrite the same stage stamps.
 .PHONY: own-checks
-own-checks: build-dar_top_final
+own-checks: build-dar_top_final build-dar_top_checked
 	@mkdir -p build/signoff
-	@for check in $(OWN_CHECKS) $(OWN_CHECKS_final); do \
+	@for check in $(OWN_CHECKS) $(OWN_CHECKS_final) $(OWN_CHECKS_checked); do \
 		$(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; \
 		echo $$? > build/signoff/$$check.status; \
 	done
 
-signoff: signoff-dar_top signoff-dar_top_final own-checks
+signoff: signoff-dar_top signoff-dar_top_final signoff-dar_top_checked own-checks
 	@failed=0; \
-	for item in $(CONFIGS) $(OWN_CHECKS) $(OWN_CHECKS_final); do \
+	for item in $(CONFIGS) $(OWN_CHECKS) $(OWN_CHECKS_final) $(OWN_CHECKS_checked); do \
 		status=$$(cat build/signoff/$$item.status 2>/dev/null || echo missing); \
 		verdict=$$(grep -h -E "^SIGNOFF|verdict|^SCAN FLUSH|^flat_timing: (PASS|FAIL)" build/signoff/$$item.log 2>/dev/null | tail -n 1); \
 		echo "signoff: $$item exit $$status $$verdict"; \

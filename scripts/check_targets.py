@@ -10,12 +10,14 @@ import tomllib
 import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan  # noqa: E402
+import spares_used  # noqa: E402
 
 BASE_NAME = re.compile(r"^(.*?)(\[\d+\])?$")
 SUMMARY_HEADER = re.compile(r"^(\S+) (\S+) after (\w+)")
 SUMMARY_CLOCK = re.compile(r"^clk (\w+): (\d+) registers, insertion mean (-?[\d.]+) ps", re.M)
-SPARE_NAME = re.compile(r"^spare_\d+_")
+SPARE_NAME = spares_used.SPARE_NAME
 LANES = floorplan.LANES
 
 results = []
@@ -61,10 +63,12 @@ def union_area(boxes):
 class Level:
     """What the checks need from one database, read once."""
 
-    def __init__(self, label, path):
+    def __init__(self, label, path, used=None, used_faults=()):
         self.label = label
         self.path = path
         self.block = None
+        self.used_names = None if used is None else set(used)
+        self.used_faults = list(used_faults)
         if not path or not os.path.exists(path):
             progress(f"{label}: no database at {path}")
             return
@@ -76,8 +80,8 @@ class Level:
         block = self.block
         self.die = box_um(block.getDieArea(), block)
         self.core = box_um(block.getCoreArea(), block)
-        self.cells = self.slvt = self.taps = self.fillers = self.spares = 0
-        self.cell_area = self.spare_area = 0.0
+        self.cells = self.slvt = self.taps = self.fillers = self.spares = self.used = 0
+        self.cell_area = self.spare_area = self.used_area = 0.0
         self.srams = {}
         self.partitions = {}
 
@@ -98,18 +102,30 @@ class Level:
                 self.cell_area += cell_area
                 if name.endswith("_ASAP7_75t_SL"):
                     self.slvt += 1
-                if SPARE_NAME.match(inst.getName()):
+                if self.used_names and inst.getName() in self.used_names:
+                    self.used += 1
+                    self.used_area += cell_area
+                elif SPARE_NAME.match(inst.getName()):
                     self.spares += 1
                     self.spare_area += cell_area
         self.design_cells = self.cells - self.spares
+
+        # Hold the used spares to the database
+        if used:
+            self.used_faults += spares_used.faults(used, block)
+            progress(f"{label}: {len(used)} used spares listed, {len(self.used_faults)} faults")
         progress(f"{label}: {self.cells} cells, {len(self.srams)} SRAMs, {len(self.partitions)} partitions")
         progress(f"{label}: {self.spare_note}")
 
     @property
     def spare_note(self):
         share = self.spare_area / self.cell_area if self.cell_area else 0.0
-        return (f"{self.spares:,} spare cells of {self.spare_area:,.1f} um2, {100 * share:.2f}% of "
+        free = "" if self.used_names is None else "free "
+        note = (f"{self.spares:,} {free}spare cells of {self.spare_area:,.1f} um2, {100 * share:.2f}% of "
                 f"{self.cell_area:,.1f} um2 of standard cells")
+        if self.used_names is not None:
+            note += f", and {self.used:,} used spares of {self.used_area:,.1f} um2 counted as design cells"
+        return note
 
     @property
     def missing(self):
@@ -283,8 +299,13 @@ def check_counts(block_levels, targets):
     low, high = targets["cells"]["ratio_window"]
     limits = f"estimate {estimate:,}, ratio window {low} to {high}"
     absent = [level.label for level, _ in block_levels if level.block is None]
+    faults = [f"{level.label}: {fault}" for level, _ in block_levels for fault in level.used_faults]
     if absent:
         record("cells", False, "placed cells", f"not measured without {', '.join(absent)}, {limits}")
+    elif faults:
+        more = f" and {len(faults) - 4} more" if len(faults) > 4 else ""
+        record("cells", False, "placed cells", f"not measured, used spares: {'; '.join(faults[:4])}{more}, {limits}",
+               f"not measured, used spares: {faults[0]}")
     else:
         # Hold the design's cells to the window, with the spares beside them
         design = sum(level.design_cells * count for level, count in block_levels)
@@ -293,9 +314,12 @@ def check_counts(block_levels, targets):
         parts = " + ".join(f"{count} x {level.design_cells:,} {level.label}" if count > 1
                            else f"{level.design_cells:,} {level.label}" for level, count in block_levels)
         ratio = design / estimate
+        listed = any(level.used_names is not None for level, _ in block_levels)
+        used = sum(level.used * count for level, count in block_levels)
+        among, free = (f", {used:,} used spares among them", "free ") if listed else ("", "")
         record("cells", low <= ratio <= high, "placed cells",
-               f"{design:,} cells without spares ({parts}, ratio {ratio:.3f}), {cells:,} with {spares:,} spares "
-               f"(ratio {cells / estimate:.3f}), {limits}",
+               f"{design:,} cells without spares ({parts}{among}, ratio {ratio:.3f}), {cells:,} with {spares:,} "
+               f"{free}spares (ratio {cells / estimate:.3f}), {limits}",
                f"{design:,} without spares, ratio {ratio:.3f} to the estimate against {low} to {high}")
 
     # Count SRAMs by partition and in all
@@ -370,8 +394,11 @@ def main():
     parser.add_argument("--lane-final", help="routed dar_lane final database")
     parser.add_argument("--desc", help="routed dar_desc database")
     parser.add_argument("--top", help="routed dar_top database")
-    parser.add_argument("--revision", choices=["base", "final"], default="base",
-                        help="lane revision in the top, counted four times in the block")
+    parser.add_argument("--revision", choices=["base", "final", "checked"], default="base",
+                        help="revision of the top; its lane, counted four times in the block, is the final lane "
+                             "in the checked top")
+    parser.add_argument("--spares-used", help="spares_used.txt of a metal-only change in the top, whose spares "
+                                              "count as design cells")
     parser.add_argument("--lane-base-summary", help="final_summary.txt of the routed base lane")
     parser.add_argument("--lane-final-summary", help="final_summary.txt of the routed final lane")
     parser.add_argument("--desc-summary", help="final_summary.txt of the routed dar_desc")
@@ -388,14 +415,31 @@ def main():
     progress(f"targets from {args.targets}")
     with open(args.targets, "rb") as source:
         targets = tomllib.load(source)
+
+    # Read the spares that the top's metal-only change used
+    used = None
+    used_faults = []
+    if args.spares_used:
+        progress(f"used spares from {args.spares_used}")
+        try:
+            used = spares_used.read(args.spares_used)
+        except spares_used.ListError as error:
+            used = {}
+            used_faults.append(str(error))
+            progress(f"FAIL {error}")
+    elif args.revision == "checked":
+        used = {}
+        used_faults.append("no list of used spares named for the checked top")
+        progress(f"FAIL {used_faults[0]}")
+    lane_revision = "final" if args.revision == "checked" else args.revision
     levels = {
         "dar_lane-base": Level("dar_lane-base", args.lane_base),
         "dar_lane-final": Level("dar_lane-final", args.lane_final),
         "dar_desc": Level("dar_desc", args.desc),
-        f"dar_top-{args.revision}": Level(f"dar_top-{args.revision}", args.top),
+        f"dar_top-{args.revision}": Level(f"dar_top-{args.revision}", args.top, used, used_faults),
     }
     top = levels[f"dar_top-{args.revision}"]
-    block_levels = [(levels[f"dar_lane-{args.revision}"], LANES), (levels["dar_desc"], 1), (top, 1)]
+    block_levels = [(levels[f"dar_lane-{lane_revision}"], LANES), (levels["dar_desc"], 1), (top, 1)]
 
     # Measure each target
     progress("measuring utilization")
@@ -422,7 +466,10 @@ def main():
             record(check, False, check, f"not measured, no {check} entry in {args.targets}")
 
     # Write the report
-    lines = [f"Pennyroyal-DAR targets, block with the {args.revision} lane", "", "Databases"]
+    heading = f"block with the {lane_revision} lane"
+    if args.revision == "checked":
+        heading += " and the checked top"
+    lines = [f"Pennyroyal-DAR targets, {heading}", "", "Databases"]
     for label, level in levels.items():
         if level.block is None:
             lines.append(f"  {label:<16}missing: {level.path}")
@@ -432,8 +479,11 @@ def main():
             lines.append(f"  {'':<16}{level.spare_note}")
     lines += ["", "Cells are standard cells, with clock, hold and repair buffers and tie cells, and without SRAMs,",
               "partitions, tap cells, fillers and decaps. Spare cells (spare_<cluster>_<kind><index>, tie cells",
-              "included) count among them, in the SLVT share and the cell area too, except in the placed-cells row.",
-              ""]
+              "included) count among them, in the SLVT share and the cell area too, except in the placed-cells row."]
+    if args.spares_used:
+        lines += [f"The spares that {args.spares_used} lists are the change's cells, counted with the design's",
+                  "cells in every row and not as spares."]
+    lines.append("")
     notes = {
         "utilization": [
             f"  Free-core utilization is cell area over the core less each SRAM and its {floorplan.HALO} um keep-out,",

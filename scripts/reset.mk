@@ -3,13 +3,20 @@
 RESET_DIR := build/reset
 RESET_MUTANT := $(RESET_DIR)/negative/rtl/dar_top_axi.sv
 
-.PHONY: reset-x reset-x-final reset-x-negative
+.PHONY: reset-x reset-x-final reset-x-checked reset-x-negative
 reset-x:
 	scripts/reset_x.sh --out $(RESET_DIR)/run
 
 # The final revision, on the patched copy of the RTL that the lane's final flow reads
 reset-x-final: $(FINAL_RTL)/.patched
 	scripts/reset_x.sh --out $(RESET_DIR)/final --rtl $(FINAL_RTL)
+
+# The checked state, on the copy of the final RTL with the descriptor check
+RESET_CHECKED_RTL ?= $(CHECKED_RTL)
+RESET_CHECKED_OUT ?= $(RESET_DIR)/checked
+
+reset-x-checked: $(RESET_CHECKED_RTL)/.patched
+	scripts/reset_x.sh --out $(RESET_CHECKED_OUT) --rtl $(RESET_CHECKED_RTL)
 
 # Remove the reset of the register behind axi_arvalid and expect the check to fail on it
 reset-x-negative:

@@ -8,6 +8,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares_used  # noqa: E402
+
 SPARE_NAME = re.compile(r"^spare_(\d+)_")
 KINDS = ("tielo", "inv", "buf", "nand2", "nor2", "aoi21", "oai21", "aoi22", "xor2", "xnor2", "maj", "flop")
 Spare = collections.namedtuple("Spare", "cluster y x name cell orient area kind")
@@ -30,7 +33,7 @@ def kind_of(name, cluster):
     return "other"
 
 
-def write_list(args):
+def write_list(args, used):
     progress(f"{args.level} {args.revision}: reading {args.odb}")
     db = odb.dbDatabase.create()
     try:
@@ -66,6 +69,14 @@ def write_list(args):
         fail(f"no spare cell (spare_<cluster>_<kind><index>) in {args.odb}")
     rows.sort()
 
+    # Hold the used spares to the database
+    if used is not None:
+        faults = spares_used.faults(used, block)
+        for fault in faults:
+            progress(f"used spare: {fault}")
+        if faults:
+            fail(f"{args.used} does not match {args.odb}")
+
     # Sum by kind
     kinds = {}
     for row in rows:
@@ -80,20 +91,31 @@ def write_list(args):
              "# Location is the lower-left corner of the placed cell in um, in the level's own coordinates",
              "#",
              f"# {'instance':<20} {'cell':<24} {'x':>10} {'y':>10}  orientation"]
+    if used is not None:
+        lines[2:2] = [f"# State from {args.used}: used, with its use in the change and its output net, or free"]
+        lines[-1] += "  state  use  output_net"
     for row in rows:
-        lines.append(f"{row.name:<22} {row.cell:<24} {row.x:>10.3f} {row.y:>10.3f}  {row.orient}")
+        line = f"{row.name:<22} {row.cell:<24} {row.x:>10.3f} {row.y:>10.3f}  {row.orient}"
+        if used is not None:
+            entry = used.get(row.name)
+            state = f"used   {entry.use}  {entry.net}" if entry else "free"
+            line += " " * (11 - len(row.orient)) + f"  {state}"
+        lines.append(line)
     lines += ["#", "# Summary", f"# {'kind':<8} {'count':>6} {'area um2':>10}  cell"]
     for kind in sorted(kinds, key=lambda k: KINDS.index(k) if k in KINDS else len(KINDS)):
         count, area, cells = kinds[kind]
         lines.append(f"# {kind:<8} {count:>6} {area:>10.3f}  {', '.join(sorted(cells))}")
     lines.append(f"# {len(rows)} spare cells in {clusters} clusters, {spare_area:.3f} um2, "
                  f"{100 * spare_area / cell_area:.2f}% of {cell_area:,.3f} um2 of standard cells")
+    if used is not None:
+        lines.append(f"# {len(used)} used by the change, {len(rows) - len(used)} free")
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out + ".new", "w") as handle:
         handle.write("\n".join(lines) + "\n")
     os.replace(args.out + ".new", args.out)
-    progress(f"{args.level} {args.revision}: {len(rows)} spare cells in {clusters} clusters, {spare_area:.3f} um2, "
-             f"written to {args.out}")
+    state = "" if used is None else f", {len(used)} used and {len(rows) - len(used)} free"
+    progress(f"{args.level} {args.revision}: {len(rows)} spare cells in {clusters} clusters, {spare_area:.3f} um2"
+             f"{state}, written to {args.out}")
     return 0
 
 
@@ -101,7 +123,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True, help="routed database (6_final.odb)")
     parser.add_argument("--level", required=True, help="design name, such as dar_lane")
-    parser.add_argument("--revision", required=True, help="base or final")
+    parser.add_argument("--revision", required=True, help="base, final or checked")
+    parser.add_argument("--used", help="spares_used.txt of a metal-only change, to mark each spare used or free")
     parser.add_argument("--out", required=True, help="list to write")
     args = parser.parse_args()
 
@@ -110,6 +133,12 @@ def main():
         os.remove(args.out)
     if not os.path.isfile(args.odb):
         fail(f"no database at {args.odb}")
+    used = None
+    if args.used:
+        try:
+            used = spares_used.read(args.used)
+        except spares_used.ListError as error:
+            fail(str(error))
 
     # Read and write in a child process. OpenDB aborts the whole program on a file that is not a database or is
     # cut short, so the parent reports that as a failure of its own.
@@ -117,7 +146,7 @@ def main():
     if child == 0:
         status = 1
         try:
-            status = write_list(args)
+            status = write_list(args, used)
         finally:
             sys.stdout.flush()
             os._exit(status)

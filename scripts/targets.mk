@@ -5,7 +5,7 @@ TARGETS_FLOW ?= $(TARGETS_ROOT)/build/flow
 TARGETS_OUT ?= $(TARGETS_ROOT)/build/targets
 TARGETS_FILE ?= $(TARGETS_ROOT)/scripts/targets.toml
 
-# Lane revision in the top, counted four times in the block's figures
+# Revision of the top. Its lane, counted four times in the block's figures, is the final lane in the checked top.
 TARGETS_REVISION ?= base
 
 # Routed databases and final summaries
@@ -17,11 +17,16 @@ TARGETS_LANE_BASE_SUMMARY ?= $(TARGETS_FLOW)/reports/asap7/dar_lane/base/final_s
 TARGETS_LANE_FINAL_SUMMARY ?= $(TARGETS_FLOW)/reports/asap7/dar_lane/final/final_summary.txt
 TARGETS_DESC_SUMMARY ?= $(TARGETS_FLOW)/reports/asap7/dar_desc/base/final_summary.txt
 
+# Spares that a metal-only change in the top used, which count as design cells. None unless named.
+TARGETS_SPARES_USED ?=
+TARGETS_CHECKED_SPARES_USED ?= $(TARGETS_FLOW)/objects/asap7/dar_top/checked/eco/spares_used.txt
+
 # Check against a targets file: $(1) targets, $(2) report
 check_targets = openroad -python -exit $(TARGETS_ROOT)/scripts/check_targets.py --targets $(1) --report $(2) \
 	--revision $(TARGETS_REVISION) --lane-base $(TARGETS_LANE_BASE_ODB) --lane-final $(TARGETS_LANE_FINAL_ODB) \
 	--desc $(TARGETS_DESC_ODB) --top $(TARGETS_TOP_ODB) --lane-base-summary $(TARGETS_LANE_BASE_SUMMARY) \
-	--lane-final-summary $(TARGETS_LANE_FINAL_SUMMARY) --desc-summary $(TARGETS_DESC_SUMMARY)
+	--lane-final-summary $(TARGETS_LANE_FINAL_SUMMARY) --desc-summary $(TARGETS_DESC_SUMMARY) \
+	$(if $(TARGETS_SPARES_USED),--spares-used $(TARGETS_SPARES_USED))
 
 .PHONY: check-targets
 check-targets:
@@ -62,3 +67,32 @@ check-targets-negative:
 	$(call targets_expect,srams,^  FAIL block: [0-9]+ SRAMs)
 	$(call targets_expect,insertion,^  FAIL dar_lane-base slow: mean)
 	$(call targets_expect,desc insertion,^  FAIL dar_desc slow: mean)
+
+# The checked top with a used list that also names a spare the top lacks, then with a named list that is not there.
+# Each must fail on the placed cells and name its fault.
+TARGETS_CHECKED_NEGATIVE ?= $(TARGETS_ROOT)/build/targets/checked/negative
+TARGETS_ABSENT_SPARE := spare_99_nand20
+TARGETS_ABSENT_REASON := ^  FAIL placed cells: not measured, used spares: .*$(TARGETS_ABSENT_SPARE) is not in dar_top
+TARGETS_MISSING_REASON := ^  FAIL placed cells: not measured, used spares: .*no list of used spares at .*/missing.txt
+
+.PHONY: check-targets-checked-negative
+check-targets-checked-negative:
+	@mkdir -p $(TARGETS_CHECKED_NEGATIVE)
+	@{ grep -v '^#' $(TARGETS_CHECKED_SPARES_USED) 2>/dev/null; \
+		echo "$(TARGETS_ABSENT_SPARE) NAND2x1_ASAP7_75t_L 1.000 1.000 absent_gate descriptor_check_absent_gate"; \
+	} > $(TARGETS_CHECKED_NEGATIVE)/absent.txt
+	@rm -f $(TARGETS_CHECKED_NEGATIVE)/missing.txt
+	@for case in absent missing; do \
+		reason='$(TARGETS_ABSENT_REASON)'; \
+		if [ $$case = missing ]; then reason='$(TARGETS_MISSING_REASON)'; fi; \
+		echo "check-targets-checked-negative: used list $$case.txt"; \
+		if $(MAKE) --no-print-directory TARGETS_REVISION=checked TARGETS_OUT=$(TARGETS_CHECKED_NEGATIVE)/$$case \
+			TARGETS_SPARES_USED=$(TARGETS_CHECKED_NEGATIVE)/$$case.txt check-targets \
+			> $(TARGETS_CHECKED_NEGATIVE)/$$case.log 2>&1; then \
+			echo "check-targets-checked-negative: the check passed with $$case.txt"; exit 1; \
+		fi; \
+		if ! grep -qE "$$reason" $(TARGETS_CHECKED_NEGATIVE)/$$case/report.txt; then \
+			echo "check-targets-checked-negative: the check failed, but not on $$case.txt"; exit 1; \
+		fi; \
+		echo "check-targets-checked-negative: the check failed on $$case.txt, as it must"; \
+	done
