@@ -99,7 +99,7 @@ build-dar_lane_final: $(INSERTION_STAMP)
 build-dar_top_final: build-dar_top build-dar_lane_final
 	$(MAKE) --no-print-directory REV=final top-final-dropin
 build-dar_top_checked: build-dar_top_final
-	$(MAKE) --no-print-directory checked-top
+	$(MAKE) --no-print-directory checked-top checked-patch-negative
 
 # The top's levels check reads the partitions' reports, so they run first. SIGNOFF_FLAGS takes --record, or
 # --release for a release run once the record holds the run's figures (the two cannot be combined).

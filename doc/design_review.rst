@@ -446,3 +446,70 @@ its fix.
        The router's DRC step of the stage found and removed one M2 corner
        spacing that the held special shapes hid from the router
 
+
+Metal-only change review
+------------------------
+
+The plan for the checked state (``doc/spec.rst``, descriptor check and the
+checked top) was worked through against the final revision's benches, the
+sign-off checks and the ``[frozen]`` kinds. Each case below has a fix, and the
+status names the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - ME-1
+     - A check that decodes only the low nibble of the format passes tests
+       built from 0x00, 0x0D and 0xFF.
+     - high
+     - The tests cover one code for each upper bit with a valid low nibble
+       (0x1C, 0x21, 0x41, 0x81) beside 0x00, 0x0D to 0x0F and the valid edges
+       0x01 and 0x0C. The patch's own template check fails a low-nibble
+       decode.
+     - ``+rev=checked`` runs of ``designs/dar_top_checked.json``,
+       ``make checked-patch-negative``
+     - fixed
+   * - ME-2
+     - A changed-top configuration on ``designs/dar_top.json`` compares the
+       patch with the base RTL and never runs the new vectors on gates.
+     - high
+     - ``signoff/dar_top_checked.toml`` names ``designs/dar_top_checked.json``
+       (the checked RTL copy, twelve ``+rev=checked`` runs) and takes the
+       checked synthesis as ``files.synth``, so ``equiv``, ``rtl`` and
+       ``gatesim`` all see the change.
+     - ``signoff run signoff/dar_top_checked.toml``
+     - fixed
+   * - ME-3
+     - Putting the top patch into the final revision breaks the final lane's
+       bench, with its layout unchanged, because that bench simulates the final
+       top's RTL and 15 of the 67 ``layouts`` descriptors would then fail.
+     - high
+     - The patch is a third state with its own RTL copy, design file, vectors
+       and configuration. The final revision's files stay as in release 1.1.
+     - ``signoff run signoff/dar_lane_final.toml --only bench``
+     - fixed
+   * - ME-4
+     - A patch made of whole fan-in cones cannot sweep the old gates under
+       ``base_layers`` and reroutes unchanged nets.
+     - medium
+     - Only the difference is built: eleven gates on spares, checked against
+       both syntheses, and one load moved from the error bit to the new net.
+     - ``make checked-top`` (``metal_eco.txt`` lists the rerouted nets)
+     - fixed
+   * - ME-5
+     - A ``[frozen]`` start that make has rebuilt from changed inputs is not
+       release 1.1's mask set.
+     - high
+     - The checked top has its own configuration and flow variant, and no
+       input of the base and final stages changes. The release run compares
+       the start's stage fingerprints, cells, places and wiring with release
+       1.1's final top.
+     - The release run's record
+     - open until the release run

@@ -53,6 +53,33 @@ The top's SDC reads the revision from the environment variable ``REV``. Set
 ``REV=final`` when you time the final revision, because with ``REV=base``, the
 default, the SDC holds the lanes' border flags at 0.
 
+Checked state
+~~~~~~~~~~~~~
+
+The checked state is the final revision with a descriptor check in the top,
+made in metal alone on release 1.1's final top from its spare cells. Its cells,
+places, pins, outline and clock tree are the final top's, and only metal and
+vias differ (the change list in the hand-off names the spares used, the nets
+rerouted and the layers). Time it as the final revision, with ``REV=final``.
+
+What software sees changes only for descriptors that the base and final
+revisions sample with a guessed layout. A descriptor with a reserved format
+code (0x00, or 0x0D to 0xFF) or swizzle mode 3 now fails its fetch exactly as
+an AXI error reply does:
+
+* ``STATUS.ERROR`` is set and ``FAIL`` holds the handle if it is the first
+  failed fetch since ``ERROR`` was cleared.
+* The quads on the handle are answered in order from the all-zero table with
+  the failed bit, whose level is one texel wide and high. Their addresses
+  carry no meaning and must not be sampled.
+* The descriptor is not kept, so each later miss on the handle reads it from
+  the L2 again and fails again until the descriptor is fixed. Each such fetch
+  counts in ``FETCHES``.
+
+Valid descriptors give the same addresses, latencies and counts as in the final
+revision. If your driver writes reserved codes on purpose, for example as a
+placeholder, expect ``STATUS.ERROR`` from the first quad on them.
+
 Pins
 ----
 

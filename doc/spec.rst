@@ -1158,6 +1158,76 @@ next routing session, at most three. The stage compares every net's
 shapes and every cell with the start, and fails when a clock net or a cell
 differs.
 
+The checked top
+^^^^^^^^^^^^^^^
+
+The checked state is made by the same stage on the routed final top
+(``make checked-top``), with the partitions as abstracts. Its start is the final
+top built in the same build folder, whose inputs are those of the final
+revision, and the checked top has its own configuration
+(``flow/dar_top_checked/config.mk``) and flow variant ``checked``, so no
+fingerprint of the base or final top changes.
+
+Only the difference between the final and the checked synthesis is built, from
+spares. Copying the changed registers' whole fan-in cones would leave the old
+gates in place, since ``[frozen]`` ``base_layers`` sweeps none, and would reroute
+unchanged nets such as ``fail_pending``, ``reply_valid`` and ``reply_ready``.
+``flow/metal_eco_top.py`` holds the check as eleven gates on the registers' QN
+outputs. Before it edits anything, it simulates the next state of
+``reply_error`` and ``error_valid`` in both syntheses over all 2,048 values of
+``r_main_data[49:40]`` and the error bit, each in 32 random states of the rest of
+the cones, and stops unless the checked synthesis equals the final one with the
+error bit replaced by the gates' output. The gates go to the nearest free spares
+of their kind, and single moves and swaps between spares follow while they
+shorten the new wiring. The output net takes the loads of the error register's
+QN that serve the function. A load that serves only the scan chain (a scan
+input, or a buffer that feeds only scan inputs) stays on the register's own
+net, so the chains keep their order. No spare flop is used and no clock net is
+touched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Gate
+     - Cell
+     - Function (inputs are the QN outputs, so ``d40`` is bit 40 inverted)
+   * - ``format_high``, ``format_middle``
+     - NAND2
+     - ``f7 | f6`` and ``f5 | f4``
+   * - ``format_upper_zero``
+     - NOR2
+     - upper nibble zero
+   * - ``format_low_pair``
+     - NAND2
+     - ``f1 | f0``
+   * - ``format_top_both``
+     - NOR2
+     - ``f3 & f2``
+   * - ``format_top_zero``, ``format_low_zero``
+     - MAJ
+     - ``!f3 & !f2`` and ``!f1 & !f0``, the third input left on the tie net
+   * - ``format_low_valid``
+     - AOI22
+     - low nibble from 1 to 12
+   * - ``format_invalid``
+     - NAND2
+     - reserved format code
+   * - ``swizzle_error_n``
+     - OAI21
+     - neither swizzle mode 3 nor the AXI error
+   * - ``failed_n``
+     - NOR2
+     - the reply's failed bit, inverted
+
+In release 1.1's final top the gates fill two clusters in the west arm,
+``spare_08`` beside the read reply registers and ``spare_13`` near the reply
+and error-report registers. Four NAND2 cells are all that two clusters have,
+which is why two of the ANDs are majority gates with a tied input. Before
+routing, ``flow/tcl/metal_eco_budget.tcl`` times the paths through the new net
+on placement estimates and fails on a negative slack (``budget.txt`` in the
+stage's folder). The routed figures are in the run records.
+
 Sizes and results
 -----------------
 

@@ -538,6 +538,19 @@ $(CHECKED_DIR)/patched.def: $(CHECKED_START_RES)/6_final.gds $(CHECKED_RES)/1_2_
 .PHONY: checked-patch
 checked-patch: $(CHECKED_DIR)/patched.def
 
+# The template check must fail on a template that decodes only the low nibble of the format
+.PHONY: checked-patch-negative
+checked-patch-negative: $(CHECKED_RES)/1_2_yosys.v
+	rm -rf $(CHECKED_OBJ)/negative
+	@if $(checked_orfs) run RUN_SCRIPT=$(FLOW_DIR)/metal_eco_top.py RUN_LOG_NAME_STEM=metal_patch_negative \
+		METAL_ECO_START=$(CHECKED_START_RES)/6_final.odb METAL_ECO_DIR=$(CHECKED_OBJ)/negative METAL_ECO_FAULT=low_nibble \
+		METAL_ECO_FINAL_SYNTH=$(CHECKED_START_RES)/1_2_yosys.v METAL_ECO_CHECKED_SYNTH=$(CHECKED_RES)/1_2_yosys.v \
+		> $(CHECKED_OBJ)/negative.log 2>&1; then \
+		echo "checked-patch-negative: the template check passed a low-nibble decode"; exit 1; fi
+	@if grep -q "FAIL the template does not give the checked synthesis" $(CHECKED_OBJ)/negative.log; then \
+		echo "checked-patch-negative: the template check failed the low-nibble decode, as it must"; \
+	else echo "checked-patch-negative: the check failed, but not on the template"; exit 1; fi
+
 # Route the changed nets with every other net held, as on the lane, then the final database, views and GDS
 $(CHECKED_RES)/6_final.gds: $(CHECKED_DIR)/patched.def
 	rm -f $(CHECKED_RES)/[2-6]_* $(CHECKED_DIR)/blocks.txt
@@ -575,3 +588,32 @@ $(CHECKED_REP)/metal_eco.txt: $(CHECKED_RES)/6_final.gds $(FLOW_DIR)/tcl/report_
 .PHONY: checked-top
 checked-top: $(CHECKED_REP)/metal_eco.txt
 	@cat $< $(CHECKED_REP)/final_summary.txt
+
+# The checked top's start against release 1.1's final top, for the release record: no input of the base and final
+# stages changed since release 1.1's commit, every stamped stage's inputs equal those of release 1.1's build with
+# the folders named alike, and the final top has the same cells, places, connections and wiring. The negative run
+# takes the checked top as the start and must fail on its rewired nets.
+RELEASE11_COMMIT := 28314af
+CHECKED_REFERENCE_ROOT ?=
+CHECKED_REFERENCE_BUILD ?= $(CHECKED_REFERENCE_ROOT)/build
+CHECKED_REFERENCE_ODB ?= $(CHECKED_REFERENCE_BUILD)/flow/results/asap7/dar_top/final/6_final.odb
+START_INPUTS := rtl constraints eco/dar_lane_wrap.patch flow/common.mk flow/dar_lane flow/dar_desc flow/dar_top \
+	flow/floorplan.py flow/stage_hash.py flow/tcl flow/gds_image.py scripts/targets.toml
+START_LEVELS := dar_lane/base dar_lane/final dar_desc/base dar_top/base
+start_check = openroad -python -exit $(PROJECT_ROOT)/scripts/start_check.py --root $(PROJECT_ROOT) \
+	--reference-root $(CHECKED_REFERENCE_ROOT) --reference-build $(CHECKED_REFERENCE_BUILD) --levels $(START_LEVELS) \
+	--reference-odb $(CHECKED_REFERENCE_ODB)
+
+.PHONY: checked-start-check
+checked-start-check:
+	@test -n "$(CHECKED_REFERENCE_ROOT)" || { echo "checked-start-check: set CHECKED_REFERENCE_ROOT to the checkout of release 1.1's build"; exit 1; }
+	@mkdir -p $(CHECKED_REP)
+	cd $(PROJECT_ROOT) && git diff --exit-code --stat $(RELEASE11_COMMIT) -- \
+		$$(git ls-tree -r --name-only $(RELEASE11_COMMIT) $(START_INPUTS))
+	@if cd $(PROJECT_ROOT) && git diff $(RELEASE11_COMMIT) -- flow/flow.mk | grep -q '^-[^-]'; then \
+		echo "checked-start-check: flow/flow.mk lost or changed lines since $(RELEASE11_COMMIT)"; exit 1; fi
+	$(start_check) --start $(CHECKED_START_RES)/6_final.odb --report $(CHECKED_REP)/start_check.txt
+	@if $(start_check) --start $(CHECKED_RES)/6_final.odb --report $(CHECKED_REP)/start_check_negative.txt \
+		> /dev/null 2>&1; then echo "checked-start-check: the checked top passed as the start"; exit 1; fi
+	@grep -q "^FAIL .* nets rewired" $(CHECKED_REP)/start_check_negative.txt && \
+		echo "checked-start-check: the checked top failed as the start, on its rewired nets, as it must"

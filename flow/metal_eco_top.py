@@ -355,6 +355,14 @@ def main():
     os.makedirs(folder, exist_ok=True)
     report = []
 
+    # Decode only the low nibble of the format, for the negative test, which must fail the template check
+    if os.environ.get("METAL_ECO_FAULT") == "low_nibble":
+        say("fault: the format's upper bits are left out")
+        GATES[:] = [(name, kind, {pin: "format_low_valid" if source == "format_upper_zero" else source
+                                  for pin, source in pins.items()}) for name, kind, pins in GATES]
+    elif os.environ.get("METAL_ECO_FAULT"):
+        fail(f"unknown fault {os.environ['METAL_ECO_FAULT']}")
+
     # Check the template against the syntheses
     cells = read_liberty(os.environ["LIB_FILES"].split())
     say(f"read {len(cells)} cells from Liberty")
