@@ -574,9 +574,11 @@ $(CHECKED_RES)/6_final.gds: $(CHECKED_DIR)/patched.def
 
 # Extracted timing, the comparison with the start and a picture with the used spares
 $(CHECKED_REP)/metal_eco.txt: $(CHECKED_RES)/6_final.gds $(FLOW_DIR)/tcl/report_final.tcl $(FLOW_DIR)/metal_eco_compare.py \
-		$(FLOW_DIR)/checked_image.py
+		$(FLOW_DIR)/checked_image.py $(FLOW_DIR)/tcl/metal_eco_budget.tcl
 	$(checked_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/report_final.tcl RUN_LOG_NAME_STEM=report_final \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/dar_top_func.sdc
+	$(checked_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_budget.tcl RUN_LOG_NAME_STEM=metal_routed_timing \
+		METAL_ECO_DIR=$(CHECKED_DIR) METAL_ECO_SDC=$(PROJECT_ROOT)/constraints/dar_top_func.sdc METAL_ECO_ROUTED=1
 	openroad -python -exit $(FLOW_DIR)/metal_eco_compare.py --start $(CHECKED_START_RES)/6_final.odb \
 		--changed $(CHECKED_RES)/6_final.odb --report $@.new --shapes $(CHECKED_DIR)/rerouted_shapes.txt
 	mv $@.new $@

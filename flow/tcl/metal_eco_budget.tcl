@@ -3,20 +3,33 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
+set routed [expr {[info exists ::env(METAL_ECO_ROUTED)] && $::env(METAL_ECO_ROUTED)}]
+if {$routed} {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_def $::env(METAL_ECO_DIR)/patched.def
 }
-read_def $::env(METAL_ECO_DIR)/patched.def
 
-# Estimate every net from placement, the clock nets too
+# Estimate every net from placement before routing, or read the extracted wires after it
 set ::clock_tree_built 1
 read_sdc $::env(METAL_ECO_SDC)
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$routed} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
+  }
+  set report $::env(METAL_ECO_DIR)/routed_timing.txt
+} else {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+  set report $::env(METAL_ECO_DIR)/budget.txt
+}
+file delete $report
 
 # Report the paths through the new output net at SS and FF
-set report $::env(METAL_ECO_DIR)/budget.txt
 set output descriptor_check_failed_n
 if {[get_nets -quiet $output] eq ""} {
   error "metal_eco: no net $output in patched.def"
@@ -40,12 +53,12 @@ foreach {corner delay} {slow max fast min} {
 }
 set handle [open $report a]
 foreach line $worst {
-  puts $handle "budget: $line ps"
-  puts "metal_eco: budget $line ps"
+  puts $handle "[expr {$routed ? {routed} : {budget}}]: $line ps"
+  puts "metal_eco: [expr {$routed ? {routed} : {budget}}] $line ps"
 }
 close $handle
 foreach line $worst {
   if {[lindex $line 3] < 0} {
-    error "metal_eco: the patch misses [lindex $line 1] timing at [lindex $line 0] on placement estimates: $line"
+    error "metal_eco: the patch misses [lindex $line 1] timing at [lindex $line 0]: $line"
   }
 }
