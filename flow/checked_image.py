@@ -16,7 +16,8 @@ from gds_image import spare_origins  # noqa: E402
 CLUSTER_SIDE = 5.0
 USED_SIDE = 2.0
 WIRE_GROWTH = 0.25
-LAYERS = {"clusters": ((10000, 0), 0xFF00FF), "used": ((10001, 0), 0x00FFFF), "wires": ((10002, 0), 0xFFFF00)}
+LAYERS = {"clusters": ((10000, 0), 0xFF00FF), "used": ((10001, 0), 0xFFFFFF), "wires": ((10002, 0), 0xFF2020)}
+ZOOM_MARGIN = 8.0
 
 
 def add_marks(view, name, region):
@@ -41,6 +42,7 @@ def main():
     parser.add_argument("--spares", required=True, help="spares.txt of the top")
     parser.add_argument("--used", required=True, help="spares_used.txt of the patch")
     parser.add_argument("--wires", required=True, help="new shapes of the rerouted nets (metal_eco_compare.py)")
+    parser.add_argument("--zoom", help="a second picture of the changed area alone")
     args = parser.parse_args()
 
     # Load the layout with every layer shown
@@ -89,6 +91,15 @@ def main():
     height = max(1, int(args.width * box.height() / max(box.width(), 1e-9)))
     view.save_image(args.image, args.width, height)
     print(f"checked_image: wrote {args.image} ({args.width} x {height})")
+
+    # Zoom to the used spares and the rerouted wires
+    if args.zoom:
+        area = (used + wires).bbox().to_dtype(layout.dbu).enlarged(ZOOM_MARGIN, ZOOM_MARGIN)
+        view.zoom_box(area)
+        box = view.box()
+        height = max(1, int(args.width * box.height() / max(box.width(), 1e-9)))
+        view.save_image(args.zoom, args.width, height)
+        print(f"checked_image: wrote {args.zoom} ({args.width} x {height}) of {area}")
 
 
 if __name__ == "__main__":

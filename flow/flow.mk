@@ -585,7 +585,7 @@ $(CHECKED_REP)/metal_eco.txt: $(CHECKED_RES)/6_final.gds $(FLOW_DIR)/tcl/report_
 	mkdir -p $(BUILD_DIR)/images
 	$(PYTHON_EXE) $(FLOW_DIR)/checked_image.py $(CHECKED_RES)/6_final.gds $(BUILD_DIR)/images/dar_top-checked-routed.png \
 		--spares $(FLOW_WORK)/reports/asap7/dar_top/base/spares.txt --used $(CHECKED_DIR)/spares_used.txt \
-		--wires $(CHECKED_DIR)/rerouted_shapes.txt
+		--wires $(CHECKED_DIR)/rerouted_shapes.txt --zoom $(BUILD_DIR)/images/dar_top-checked-change.png
 
 .PHONY: checked-top
 checked-top: $(CHECKED_REP)/metal_eco.txt
