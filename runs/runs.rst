@@ -526,6 +526,17 @@ blank until a run reaches global or detailed routing.
      - 0
      - 4,047
      - ``2026-12-23-release11.rst``
+   * - 2026-12-23
+     - ``8fde9d4``
+     - ``dar_top`` checked, metal-only on the final top, ``make checked-top``
+     - GDS; sign-off: all checks pass but ``record`` (no row yet)
+     - +16.5 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 2,141
+     - ``2026-12-23-checked.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.
