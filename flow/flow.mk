@@ -435,6 +435,20 @@ metal_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
 # Route, splice and run the router's DRC on the spliced wiring; a violation with a rerouted net becomes a routing
 # blockage, grown by METAL_ECO_BLOCK_GROW_DBU, for the next of at most three routing sessions (metal_eco_check.tcl)
 METAL_ECO_BLOCK_GROW_DBU ?= 4
+# $(1) the variant's ORFS call, $(2) its stage folder
+define metal_route
+	for attempt in 1 2 3; do \
+		$(1) run RUN_SCRIPT=$(FLOW_DIR)/metal_eco_route.py RUN_LOG_NAME_STEM=metal_route_$$attempt \
+			METAL_ECO_DIR=$(2) || exit 1; \
+		$(PYTHON) $(FLOW_DIR)/metal_eco_splice.py --patched $(2)/patched.def --routed $(2)/routed.def \
+			--nets $(2)/touched_nets.txt --out $(2)/spliced.def || exit 1; \
+		$(1) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_check.tcl RUN_LOG_NAME_STEM=metal_check_$$attempt \
+			METAL_ECO_DIR=$(2) METAL_ECO_BLOCK_GROW_DBU=$(METAL_ECO_BLOCK_GROW_DBU) || exit 1; \
+		if [ ! -s $(2)/new_blocks.txt ]; then break; fi; \
+		if [ $$attempt = 3 ]; then echo "metal_eco: FAIL violations left after 3 routing sessions"; exit 1; fi; \
+		cat $(2)/new_blocks.txt >> $(2)/blocks.txt; \
+	done
+endef
 METAL_SCRIPTS := $(addprefix $(FLOW_DIR)/,tcl/metal_eco_patch.tcl metal_eco_route.py metal_eco_splice.py \
 	tcl/metal_eco_check.tcl tcl/metal_eco_load.tcl)
 
@@ -444,17 +458,7 @@ $(METAL_RES)/6_final.gds: $(METAL_START_RES)/6_final.gds $(METAL_SCRIPTS)
 	$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_patch.tcl RUN_LOG_NAME_STEM=metal_patch \
 		METAL_ECO_START=$(METAL_START_RES)/6_final.odb METAL_ECO_REGISTER='$(METAL_ECO_REGISTER)' \
 		METAL_ECO_PIN=$(METAL_ECO_PIN) METAL_ECO_DIR=$(METAL_DIR)
-	for attempt in 1 2 3; do \
-		$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/metal_eco_route.py RUN_LOG_NAME_STEM=metal_route_$$attempt \
-			METAL_ECO_DIR=$(METAL_DIR) || exit 1; \
-		$(PYTHON) $(FLOW_DIR)/metal_eco_splice.py --patched $(METAL_DIR)/patched.def --routed $(METAL_DIR)/routed.def \
-			--nets $(METAL_DIR)/touched_nets.txt --out $(METAL_DIR)/spliced.def || exit 1; \
-		$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_check.tcl RUN_LOG_NAME_STEM=metal_check_$$attempt \
-			METAL_ECO_DIR=$(METAL_DIR) METAL_ECO_BLOCK_GROW_DBU=$(METAL_ECO_BLOCK_GROW_DBU) || exit 1; \
-		if [ ! -s $(METAL_DIR)/new_blocks.txt ]; then break; fi; \
-		if [ $$attempt = 3 ]; then echo "metal_eco: FAIL violations left after 3 routing sessions"; exit 1; fi; \
-		cat $(METAL_DIR)/new_blocks.txt >> $(METAL_DIR)/blocks.txt; \
-	done
+	$(call metal_route,$(metal_orfs),$(METAL_DIR))
 	$(metal_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_load.tcl RUN_LOG_NAME_STEM=metal_load METAL_ECO_DIR=$(METAL_DIR)
 	cp $(METAL_START_RES)/6_final.sdc $(METAL_RES)/6_1_fill.sdc
 	cp $(METAL_START_RES)/6_final.sdc $(METAL_RES)/5_route.sdc
@@ -554,18 +558,7 @@ checked-patch-negative: $(CHECKED_RES)/1_2_yosys.v
 # Route the changed nets with every other net held, as on the lane, then the final database, views and GDS
 $(CHECKED_RES)/6_final.gds: $(CHECKED_DIR)/patched.def
 	rm -f $(CHECKED_RES)/[2-6]_* $(CHECKED_DIR)/blocks.txt
-	for attempt in 1 2 3; do \
-		$(checked_orfs) run RUN_SCRIPT=$(FLOW_DIR)/metal_eco_route.py RUN_LOG_NAME_STEM=metal_route_$$attempt \
-			METAL_ECO_DIR=$(CHECKED_DIR) || exit 1; \
-		$(PYTHON) $(FLOW_DIR)/metal_eco_splice.py --patched $(CHECKED_DIR)/patched.def \
-			--routed $(CHECKED_DIR)/routed.def --nets $(CHECKED_DIR)/touched_nets.txt \
-			--out $(CHECKED_DIR)/spliced.def || exit 1; \
-		$(checked_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_check.tcl RUN_LOG_NAME_STEM=metal_check_$$attempt \
-			METAL_ECO_DIR=$(CHECKED_DIR) METAL_ECO_BLOCK_GROW_DBU=$(METAL_ECO_BLOCK_GROW_DBU) || exit 1; \
-		if [ ! -s $(CHECKED_DIR)/new_blocks.txt ]; then break; fi; \
-		if [ $$attempt = 3 ]; then echo "metal_eco: FAIL violations left after 3 routing sessions"; exit 1; fi; \
-		cat $(CHECKED_DIR)/new_blocks.txt >> $(CHECKED_DIR)/blocks.txt; \
-	done
+	$(call metal_route,$(checked_orfs),$(CHECKED_DIR))
 	$(checked_orfs) run RUN_SCRIPT=$(FLOW_DIR)/tcl/metal_eco_load.tcl RUN_LOG_NAME_STEM=metal_load \
 		METAL_ECO_DIR=$(CHECKED_DIR)
 	cp $(CHECKED_START_RES)/6_final.sdc $(CHECKED_RES)/6_1_fill.sdc
