@@ -49,6 +49,11 @@ def layout_of(swizzle):
     return LINEAR if swizzle == 3 else swizzle
 
 
+def passes_check(descriptor):
+    """Whether the descriptor check of the checked state lets the descriptor be sampled."""
+    return descriptor.format in FORMATS and descriptor.swizzle != 3
+
+
 def tile_shape(log2_bytes):
     return 8 - (log2_bytes >> 1), 8 - ((log2_bytes + 1) >> 1)
 

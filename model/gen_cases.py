@@ -26,6 +26,7 @@ SEEDS = {
     "resets": 20108,
     "layouts": 20109,
     "wrap": 20110,
+    "check": 20111,
 }
 
 # Phase rules: which descriptor file is in force and whether the heap base is set
@@ -42,6 +43,13 @@ RULES = {
 FINAL_SEED_OFFSET = 1000
 OUTSIDE_SHARE = {"layouts": 0.5}
 DEFAULT_OUTSIDE_SHARE = 0.25
+
+# Checked state: the seed of the coordinates of quads that only the descriptor check fails is
+# SEEDS[name] + CHECKED_SEED_OFFSET
+CHECKED_SEED_OFFSET = 2000
+
+# States that the slot classification runs for. The base and final revisions fail the same fetches.
+STATES = ("final", "checked")
 
 # Slot events before a phase, for the hit and miss classification only
 EVENTS = {
@@ -70,6 +78,7 @@ class Quad:
     intent: str = None
     final_us: list = None
     final_vs: list = None
+    checked_intent: str = None
 
 
 @dataclass
@@ -567,6 +576,65 @@ def build_wrap(rng):
     return case
 
 
+# Directed case of the descriptor check
+
+def check_descriptor(rng, format_code, swizzle):
+    draft = plain_descriptor(rng, layout=model.layout_of(swizzle), log2_bytes=model.texel_log2(format_code))
+    reserved = rng.getrandbits(256) & model.RESERVED_MASK
+    return replace(draft, format=format_code, swizzle=swizzle, reserved=reserved).encode()
+
+
+def build_check(rng):
+    case = Case("check", heap_base(rng))
+    pool = HandlePool(rng)
+
+    # Codes that the check passes, in each swizzle mode that it samples, and codes or modes that it fails.
+    # A reserved code keeps a sampled swizzle mode, so that each term of the check fails a fetch alone.
+    sampled = [(code, swizzle) for code in sorted(model.FORMATS) for swizzle in (model.LINEAR, model.TILED,
+                                                                                 model.MORTON)]
+    rejected = [(code, rng.randrange(3)) for code in range(256) if code not in model.FORMATS]
+    rejected += [(code, 3) for code in sorted(model.FORMATS) + [0x00, 0x0D, 0xFF]]
+    rng.shuffle(sampled)
+    rng.shuffle(rejected)
+
+    # Each handle of phase 0 misses once and hits once in its lane
+    handles = pool.fresh(len(sampled), spread=False)
+    for handle, (code, swizzle) in zip(handles, sampled):
+        case.descriptors[handle] = check_descriptor(rng, code, swizzle)
+    for lane in range(LANES):
+        own = handles[lane::LANES]
+        for handle in own:
+            add_quad(case, rng, lane, 0, handle, intent="miss")
+        for handle in rng.sample(own, len(own)):
+            add_quad(case, rng, lane, 0, handle, intent="hit")
+
+    # Phase 1 asks once for every handle that the check fails
+    handles = pool.fresh(len(rejected), spread=False)
+    for handle, (code, swizzle) in zip(handles, rejected):
+        case.descriptors[handle] = check_descriptor(rng, code, swizzle)
+    for lane in range(LANES):
+        for handle in handles[lane::LANES]:
+            add_quad(case, rng, lane, 1, handle, intent="miss")
+
+    # A failed handle merged from two lanes, asked for again by the lane that had it and by a third lane
+    merged, error, swizzled = pool.fresh(3)
+    case.descriptors[merged] = check_descriptor(rng, 0x81, model.LINEAR)
+    case.descriptors[error] = plain_descriptor(rng).encode()
+    case.descriptors[swizzled] = check_descriptor(rng, 0x0C, 3)
+    case.errors = {error}
+    add_quad(case, rng, 0, 2, merged, intent="miss")
+    add_quad(case, rng, 1, 2, merged, intent="miss")
+    add_quad(case, rng, 0, 3, merged, intent="hit")
+    case.lanes[0][-1].checked_intent = "miss"
+    add_quad(case, rng, 2, 4, merged, intent="miss")
+
+    # An error reply and a failed check in turn, the error reply first in phase 5 and last in phase 6
+    for phase, pair in ((5, (error, swizzled)), (6, (swizzled, error))):
+        for lane, handle in enumerate(pair):
+            add_quad(case, rng, lane, phase, handle, intent="miss")
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "latency": build_latency,
@@ -578,17 +646,25 @@ BUILDERS = {
     "resets": build_resets,
     "layouts": build_layouts,
     "wrap": build_wrap,
+    "check": build_check,
 }
 
 
 # Expected addresses
 
-def expected_table(name, phase, handle, before, after, errors):
+def expected_table(name, phase, handle, before, after, errors, checked=False):
     descriptor_set, base_set = rule(name, phase)
     if handle in errors or not base_set:
         return model.failed_table()
-    raw = (after if descriptor_set == "after" else before)[handle]
-    return model.build_table(model.decode_descriptor(raw))
+    descriptor = model.decode_descriptor((after if descriptor_set == "after" else before)[handle])
+    if checked and not model.passes_check(descriptor):
+        return model.failed_table()
+    return model.build_table(descriptor)
+
+
+def fetch_fails(case, phase, handle, checked):
+    table = expected_table(case.name, phase, handle, case.descriptors, case.after, case.errors, checked)
+    return model.bits(table.header, model.FAILED_BIT, model.FAILED_BIT) == 1
 
 
 # Line formats
@@ -643,13 +719,17 @@ def render_case(case):
             lines.append(quad_line(quad, model.quad_addresses(table, quad.mip, quad.slice, quad.us, quad.vs)))
         files["lane%d.hex" % lane] = render(lines)
 
-    for lane, quads in enumerate(final_lanes(case)):
-        lines = []
-        for quad in quads:
-            table = expected_table(case.name, quad.phase, quad.handle, case.descriptors, case.after, case.errors)
-            addresses, border = model.final_quad(table, quad.mip, quad.slice, quad.us, quad.vs, quad.wrap_u, quad.wrap_v)
-            lines.append(quad_line(quad, addresses, border))
-        files["final/lane%d.hex" % lane] = render(lines)
+    final = final_lanes(case)
+    for folder, checked, lanes in (("final", False, final), ("checked", True, checked_lanes(case, final))):
+        for lane, quads in enumerate(lanes):
+            lines = []
+            for quad in quads:
+                table = expected_table(case.name, quad.phase, quad.handle, case.descriptors, case.after, case.errors,
+                                       checked)
+                addresses, border = model.final_quad(table, quad.mip, quad.slice, quad.us, quad.vs, quad.wrap_u,
+                                                     quad.wrap_v)
+                lines.append(quad_line(quad, addresses, border))
+            files["%s/lane%d.hex" % (folder, lane)] = render(lines)
     return files
 
 
@@ -693,11 +773,47 @@ def final_lanes(case):
     return lanes
 
 
+def checked_lanes(case, final):
+    """The final quads, for the final revision with the descriptor check.
+
+    A quad whose fetch only the check fails expects the failed table and gets
+    new coordinates from -1 to 1, as every quad on an all-zero level word has.
+    The sampled table must give such a quad other addresses or border flags,
+    so that its vector tells a missing check apart.
+    """
+    rng = random.Random(SEEDS[case.name] + CHECKED_SEED_OFFSET)
+    lanes = []
+    for lane, quads in enumerate(final):
+        changed = []
+        for quad in quads:
+            failed_final = fetch_fails(case, quad.phase, quad.handle, False)
+            failed_checked = fetch_fails(case, quad.phase, quad.handle, True)
+            if failed_final or not failed_checked:
+                changed.append(quad)
+                continue
+            us = [rng.randint(-1, 1) for _ in range(4)]
+            vs = [rng.randint(-1, 1) for _ in range(4)]
+            quad = replace(quad, us=us, vs=vs)
+            sampled = expected_table(case.name, quad.phase, quad.handle, case.descriptors, case.after, case.errors)
+            outcomes = [model.final_quad(table, quad.mip, quad.slice, us, vs, quad.wrap_u, quad.wrap_v)
+                        for table in (sampled, model.failed_table())]
+            if outcomes[0] == outcomes[1]:
+                raise AssertionError("%s lane %d: handle %06x gives the failed table's addresses when sampled"
+                                     % (case.name, lane, quad.handle))
+            changed.append(quad)
+        lanes.append(changed)
+    return lanes
+
+
 # Hit and miss classification
 
 def classify_case(case):
+    return {state: classify_state(case, state == "checked") for state in STATES}
+
+
+def classify_state(case, checked):
     def fails(handle, phase):
-        return handle in case.errors or not rule(case.name, phase)[1]
+        return fetch_fails(case, phase, handle, checked)
 
     summary = []
     for lane, quads in enumerate(case.lanes):
@@ -707,9 +823,11 @@ def classify_case(case):
             for index, seen in enumerate(model.classify_lane(sequence, slots, fails, EVENTS.get(case.name))):
                 outcomes[index] |= seen
         for index, (quad, seen) in enumerate(zip(quads, outcomes)):
-            if quad.intent is not None and seen != {quad.intent}:
-                raise AssertionError("%s lane %d quad %d: meant as %s, model gives %s"
-                                     % (case.name, lane, index, quad.intent, sorted(seen)))
+            intent = quad.checked_intent if checked and quad.checked_intent is not None else quad.intent
+            if intent is not None and seen != {intent}:
+                raise AssertionError("%s lane %d quad %d: meant as %s%s, model gives %s"
+                                     % (case.name, lane, index, intent, " when checked" if checked else "",
+                                        sorted(seen)))
         for evicted_lane, phase, handle in case.evictions:
             if evicted_lane != lane:
                 continue
@@ -740,16 +858,20 @@ def generate(names, quiet=False):
     rendered = {}
     for name in names:
         case = build_case(name)
-        summary = classify_case(case)
+        summaries = classify_case(case)
         rendered[name] = render_case(case)
         if not quiet:
             phases = sorted({q.phase for quads in case.lanes for q in quads})
+            summary = summaries["final"]
             counts = "/".join(str(s[0]) for s in summary)
-            hits = sum(s[1] for s in summary)
-            misses = sum(s[2] for s in summary)
-            either = sum(s[3] for s in summary)
-            print("%-13s quads per lane %-15s descriptors %3d  phases %d-%d  hits %4d  misses %4d  either %4d"
-                  % (name, counts, len(case.descriptors), phases[0], phases[-1], hits, misses, either), flush=True)
+            line = "%-13s quads per lane %-15s descriptors %3d  phases %d-%d" % (name, counts, len(case.descriptors),
+                                                                              phases[0], phases[-1])
+            for state in STATES:
+                if state != "final" and summaries[state] == summary:
+                    continue
+                totals = [sum(s[i] for s in summaries[state]) for i in (1, 2, 3)]
+                line += "  %shits %4d  misses %4d  either %4d" % ("checked " if state == "checked" else "", *totals)
+            print(line, flush=True)
     return rendered
 
 
@@ -840,8 +962,8 @@ def verify_lane(path, file_name, name, revision, before, after, failing):
             continue
         last_phase = phase
 
-        table = expected_table(name, phase, handle, before, after, failing)
-        if revision == "final":
+        table = expected_table(name, phase, handle, before, after, failing, revision == "checked")
+        if revision in ("final", "checked"):
             expected, expected_border = model.final_quad(table, mip, slice_index, us, vs, wrap_u, wrap_v)
         else:
             expected, expected_border = model.quad_addresses(table, mip, slice_index, us, vs), 0
@@ -868,7 +990,7 @@ def verify_case(directory, name):
     if len(heap) != 1 or heap[0][2] != 12 or heap[0][1] % 32:
         errors.append("heap.hex: expected one 32-byte aligned base")
 
-    for revision, folder in (("base", ""), ("final", "final/")):
+    for revision, folder in (("base", ""), ("final", "final/"), ("checked", "checked/")):
         for lane in range(LANES):
             file_name = "%slane%d.hex" % (folder, lane)
             errors += verify_lane(os.path.join(directory, file_name), file_name, name, revision, before, after, failing)

@@ -5,6 +5,7 @@ import random
 import shutil
 import tempfile
 import unittest
+from unittest import mock
 
 import dar_model as model
 import gen_cases
@@ -60,6 +61,30 @@ class DescriptorDecode(unittest.TestCase):
         raw = self.RAW | model.RESERVED_MASK
         descriptor = model.decode_descriptor(raw)
         self.assertEqual(model.build_table(descriptor), model.build_table(linear_descriptor(2)))
+
+
+class DescriptorCheck(unittest.TestCase):
+
+    def test_terms(self):
+        # Reserved codes fail with every sampled swizzle mode, known codes only in swizzle mode 3
+        for code in (0x00, 0x0D, 0x0E, 0x0F, 0x10, 0x1C, 0x21, 0x41, 0x81, 0xFF):
+            for swizzle in range(4):
+                raw = DescriptorDecode.RAW & ~(0x3FF << 40) | code << 40 | swizzle << 48
+                self.assertFalse(model.passes_check(model.decode_descriptor(raw)), (hex(code), swizzle))
+        for code in (0x01, 0x03, 0x0A, 0x0C):
+            for swizzle in range(4):
+                raw = DescriptorDecode.RAW & ~(0x3FF << 40) | code << 40 | swizzle << 48
+                self.assertEqual(model.passes_check(model.decode_descriptor(raw)), swizzle != 3, (hex(code), swizzle))
+
+    def test_reserved_bits_ignored(self):
+        raw = DescriptorDecode.RAW | model.RESERVED_MASK
+        self.assertTrue(model.passes_check(model.decode_descriptor(raw)))
+        self.assertFalse(model.passes_check(model.decode_descriptor(raw | 3 << 48)))
+
+    def test_every_known_code_passes(self):
+        passing = [code for code in range(256) if model.passes_check(model.Descriptor(
+            base=0, format=code, swizzle=0, align=0, width=1, height=1, mip_count=1, array_size=1, slice_pitch=0))]
+        self.assertEqual(passing, list(range(0x01, 0x0D)))
 
 
 class LevelWords(unittest.TestCase):
@@ -428,6 +453,76 @@ class CaseFiles(unittest.TestCase):
             errors = gen_cases.verify_case(os.path.join(directory, "wrap"), "wrap")
             self.assertEqual(len(errors), 1)
             self.assertIn("final/lane2.hex line 2: pixel", errors[0])
+
+    def test_checked_layouts(self):
+        # Only the quads on the 15 descriptors that the check fails change, and they expect the failed table
+        case = gen_cases.build_case("layouts")
+        files = gen_cases.render_case(case)
+        failed = set()
+        for lane in range(gen_cases.LANES):
+            final = files["final/lane%d.hex" % lane].splitlines()[1:]
+            checked = files["checked/lane%d.hex" % lane].splitlines()[1:]
+            self.assertEqual(len(final), len(checked))
+            for final_line, checked_line in zip(final, checked):
+                handle = model.bits(int(checked_line, 16), 375, 352)
+                sampled = model.passes_check(model.decode_descriptor(case.descriptors[handle]))
+                self.assertEqual(final_line == checked_line, sampled, hex(handle))
+                if sampled:
+                    continue
+                failed.add(handle)
+                value = int(checked_line, 16)
+                self.assertEqual(model.bits(value, 191, 0), 0)
+                for field in (model.bits(value, 331, 276), model.bits(value, 275, 220)):
+                    for coordinate in gen_cases.unpack_fields(field, 14, 4):
+                        self.assertIn(model.signed_coordinate(coordinate), (-1, 0, 1))
+        self.assertEqual(len(failed), 15)
+
+    def test_check_case_covers_the_check(self):
+        case = gen_cases.build_case("check")
+        descriptors = [model.decode_descriptor(raw) for raw in case.descriptors.values()]
+        sampled = {(d.format, d.swizzle) for d in descriptors if model.passes_check(d)}
+        self.assertEqual(sampled, {(code, swizzle) for code in range(1, 13) for swizzle in range(3)})
+        for code in range(256):
+            self.assertTrue(any(d.format == code and d.swizzle != 3 for d in descriptors), hex(code))
+            if code in model.FORMATS:
+                self.assertTrue(any(d.format == code and d.swizzle == 3 for d in descriptors), hex(code))
+
+    def test_refetch_misses_only_when_checked(self):
+        # Lane 0 asks again in phase 3 for the handle that it fetched in phase 2
+        case = gen_cases.build_case("check")
+        sequence = [(q.phase, q.handle) for q in case.lanes[0]]
+        index = next(i for i, q in enumerate(case.lanes[0]) if q.phase == 3)
+        for checked, outcome in ((False, {"hit"}), (True, {"miss"})):
+            def fails(handle, phase):
+                return gen_cases.fetch_fails(case, phase, handle, checked)
+            for slots in (10, 16):
+                self.assertEqual(model.classify_lane(sequence, slots, fails)[index], outcome, (checked, slots))
+
+    def test_low_nibble_check_is_detected(self):
+        # Negative test: a check that decodes only format bits 3:0 must disagree with the checked files
+        def low_nibble(descriptor):
+            return 1 <= descriptor.format & 15 <= 12 and descriptor.swizzle != 3
+
+        with tempfile.TemporaryDirectory() as directory:
+            gen_cases.write_cases(directory, ["check"], quiet=True)
+            self.assertEqual(gen_cases.verify_case(os.path.join(directory, "check"), "check"), [])
+            with mock.patch.object(model, "passes_check", low_nibble):
+                errors = gen_cases.verify_case(os.path.join(directory, "check"), "check")
+        self.assertTrue(errors)
+        self.assertTrue(all(e.startswith("checked/") for e in errors), errors[:3])
+
+    def test_checked_address_edit_is_detected(self):
+        with tempfile.TemporaryDirectory() as directory:
+            gen_cases.write_cases(directory, ["check"], quiet=True)
+            path = os.path.join(directory, "check", "checked", "lane3.hex")
+            with open(path) as handle:
+                lines = handle.read().splitlines()
+            lines[-1] = "%096x" % (int(lines[-1], 16) ^ (1 << 47))
+            with open(path, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            errors = gen_cases.verify_case(os.path.join(directory, "check"), "check")
+            self.assertEqual(len(errors), 1)
+            self.assertIn("checked/lane3.hex line %d: pixel 0" % len(lines), errors[0])
 
     def test_check_mode_sees_an_edit(self):
         with tempfile.TemporaryDirectory() as directory:

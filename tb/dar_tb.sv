@@ -57,6 +57,7 @@ module dar_tb;
   string       case_root = "tests/cases";
   string       case_name = "";
   string       lane_folder = "";
+  bit          checked_state = 1'b0;
   longint      cycle = 0;
   longint      cycle_limit = 60000;
   int          errors = 0;
@@ -552,9 +553,10 @@ module dar_tb;
     end
   endfunction
 
-  // A fetch of this handle fails: the L2 answers with an error, or no heap base is set
+  // A fetch of this handle fails: the L2 answers with an error, the checked state fails the descriptor, or no
+  // heap base is set
   function automatic bit will_fail(input int handle);
-    return !base_written || u_l2.descriptor_error(handle, u_l2.serve_new);
+    return !base_written || u_l2.fails(handle, u_l2.serve_new);
   endfunction
 
   // Read a case of the reference model
@@ -1479,7 +1481,7 @@ module dar_tb;
     for (int lane = 0; lane < 4; lane++) begin
       for (int index = 0; index < lane_count(lane); index++) begin
         if (lane_vector(lane, index)[379:376] != 4'd0
-            && u_l2.descriptor_error(int'(lane_vector(lane, index)[375:352]), 1'b0)) begin
+            && u_l2.fails(int'(lane_vector(lane, index)[375:352]), 1'b0)) begin
           allowed[int'(lane_vector(lane, index)[375:352])] = 1'b1;
           flagged = 1'b1;
         end
@@ -1496,6 +1498,9 @@ module dar_tb;
     end
     if (u_l2.error_replies == 0 && flagged) begin
       note_error("the L2 sent no error reply");
+    end
+    if (checked_state) begin
+      run_check();
     end
   endtask
 
@@ -1793,6 +1798,195 @@ module dar_tb;
     run_phase(0);
   endtask
 
+  // Descriptor check
+
+  // Wait for the error reports to cross, compare STATUS.ERROR and FAIL, and clear ERROR
+  task automatic check_error_report(input string step, input bit expected, input bit allowed [int]);
+    logic [31:0] status;
+    logic [31:0] fail;
+    repeat (ERROR_REPORT_PCLK) @(posedge pclk);
+    u_apb.read(STATUS, status);
+    if (status[ERROR] != expected) begin
+      note_error($sformatf("%s: STATUS.ERROR %b, expected %b", step, status[ERROR], expected));
+    end else if (expected) begin
+      u_apb.read(FAIL, fail);
+      if (!allowed.exists(int'(fail[23:0]))) begin
+        note_error($sformatf("%s: FAIL %06h is no handle that may fail first", step, fail[23:0]));
+      end else begin
+        $display("cycle %0d: %s, FAIL %06h", cycle, step, fail[23:0]);
+      end
+    end
+    u_apb.write(STATUS, 32'h2);
+    u_apb.check(STATUS, 32'h0, 32'h2);
+  endtask
+
+  task automatic check_fail_is(input string step, input int handle);
+    bit allowed [int];
+    allowed[handle] = 1'b1;
+    check_error_report(step, 1'b1, allowed);
+  endtask
+
+  // The handles of some phases that fail, and the error report that they leave
+  task automatic check_failed_handles(input int first, input int last);
+    bit allowed [int];
+    int handle;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < lane_count(lane); index++) begin
+        handle = int'(lane_vector(lane, index)[375:352]);
+        if (int'(lane_vector(lane, index)[379:376]) >= first && int'(lane_vector(lane, index)[379:376]) <= last
+            && will_fail(handle)) begin
+          allowed[handle] = 1'b1;
+        end
+      end
+    end
+    $display("cycle %0d: %0d handles of phases %0d to %0d fail", cycle, allowed.size(), first, last);
+    check_error_report($sformatf("phases %0d to %0d", first, last), allowed.size() > 0, allowed);
+  endtask
+
+  // Every handle of a phase has been read from the L2 this often since the invalidate
+  function automatic void check_reads(input int phase, input int count);
+    int handle;
+    int wrong = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < lane_count(lane); index++) begin
+        handle = int'(lane_vector(lane, index)[375:352]);
+        if (int'(lane_vector(lane, index)[379:376]) == phase && u_l2.reads_of(handle) != count) begin
+          wrong++;
+          if (wrong <= 4) begin
+            note_error($sformatf("phase %0d: handle %06h read %0d times, expected %0d", phase, handle,
+                                 u_l2.reads_of(handle), count));
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic int phase_handle(input int lane, input int phase);
+    for (int index = 0; index < lane_count(lane); index++) begin
+      if (int'(lane_vector(lane, index)[379:376]) == phase) begin
+        return int'(lane_vector(lane, index)[375:352]);
+      end
+    end
+    note_error($sformatf("lane %0d has no quad in phase %0d", lane, phase));
+    return -1;
+  endfunction
+
+  // A phase whose lane misses must reach the top as the given number of miss requests
+  task automatic run_counted_phase(input int phase, input int lane_misses);
+    logic [31:0] misses_before;
+    logic [31:0] misses_after;
+    u_apb.read(MISSES, misses_before);
+    run_phase(phase);
+    u_apb.read(MISSES, misses_after);
+    if (misses_after - misses_before != lane_misses) begin
+      note_error($sformatf("phase %0d: %0d lane misses, expected %0d", phase, misses_after - misses_before,
+                           lane_misses));
+    end
+  endtask
+
+  // Two fetches whose replies the L2 sends back to back, first before second
+  task automatic run_ordered_phase(input int phase, input int first, input int second);
+    int     replies = u_l2.reply_handles.size();
+    longint start;
+    longint gap;
+    $display("cycle %0d: phase %0d, reply of %06h just ahead of %06h", cycle, phase, first, second);
+    u_l2.hold_replies = 1'b1;
+    u_l2.first_handle = first;
+    @(negedge clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_queue_phase(lane, phase, cycle + 1);
+    end
+    start = cycle;
+    while (u_l2.outstanding.size() < 2 && cycle - start < 400) begin
+      @(negedge clk);
+    end
+    if (u_l2.outstanding.size() < 2) begin
+      note_error($sformatf("phase %0d: %0d reads outstanding, expected 2", phase, u_l2.outstanding.size()));
+    end
+
+    // Release both replies once both are due
+    repeat (u_l2.latency_max + 1) @(negedge clk);
+    u_l2.hold_replies = 1'b0;
+    wait_lanes_idle(3000);
+    if (u_l2.reply_handles.size() != replies + 2) begin
+      note_error($sformatf("phase %0d: %0d replies, expected 2", phase, u_l2.reply_handles.size() - replies));
+      return;
+    end
+    gap = u_l2.reply_cycles[replies + 1] - u_l2.reply_cycles[replies];
+    $display("cycle %0d: replies of %06h and %06h %0d cycles apart", cycle, u_l2.reply_handles[replies],
+             u_l2.reply_handles[replies + 1], gap);
+    if (u_l2.reply_handles[replies] != first || u_l2.reply_handles[replies + 1] != second || gap > 4) begin
+      note_error($sformatf("phase %0d: replies of %06h and %06h %0d cycles apart", phase, u_l2.reply_handles[replies],
+                           u_l2.reply_handles[replies + 1], gap));
+    end
+  endtask
+
+  // The check case: sampled codes, failed codes, a merged and refetched failure, and an error reply next to a
+  // failed check in either order
+  task automatic run_check();
+    bit empty [int];
+    int merged;
+    int error;
+    int swizzled;
+    $display("cycle %0d: check case", cycle);
+    u_l2.forget();
+    load_case("check");
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 40;
+    u_l2.arready_percent = 70;
+    u_l2.bursts = 1'b0;
+    program_heap();
+    invalidate(1'b0);
+    u_apb.write(STATUS, 32'h2);
+    u_apb.check(STATUS, 32'h0, 32'h2);
+
+    // Every code that the check passes is sampled, in swizzle modes 0 to 2 and with reserved bits set
+    lanes_traffic(85, 90, 6);
+    run_phase(0);
+    check_error_report("sampled codes", 1'b0, empty);
+    check_reads(0, 1);
+
+    // Every reserved code, and swizzle mode 3, fails its one fetch
+    run_phase(1);
+    check_failed_handles(1, 1);
+    check_reads(1, 1);
+
+    // Lanes 0 and 1 miss on one failing handle in the same cycle and share its fetch
+    lanes_traffic(100, 100, 1);
+    merged = phase_handle(0, 2);
+    run_counted_phase(2, 2);
+    check_fail_is("merged miss", merged);
+    if (u_l2.reads_of(merged) != 1) begin
+      note_error($sformatf("merged miss: handle %06h read %0d times, expected once", merged, u_l2.reads_of(merged)));
+    end
+
+    // Lane 0 has cleared its tag, and dar_desc has not kept the descriptor, so both ask again
+    run_counted_phase(3, 1);
+    check_fail_is("second miss in the lane", merged);
+    if (u_l2.reads_of(merged) != 2) begin
+      note_error($sformatf("second miss in the lane: handle %06h read %0d times, expected twice", merged,
+                           u_l2.reads_of(merged)));
+    end
+    run_counted_phase(4, 1);
+    check_fail_is("miss in a third lane", merged);
+    if (u_l2.reads_of(merged) != 3) begin
+      note_error($sformatf("miss in a third lane: handle %06h read %0d times, expected 3 times", merged,
+                           u_l2.reads_of(merged)));
+    end
+
+    // FAIL keeps the first of an error reply and a failed check that follow each other
+    error = phase_handle(0, 5);
+    swizzled = phase_handle(1, 5);
+    run_ordered_phase(5, error, swizzled);
+    check_fail_is("error reply first", error);
+    run_ordered_phase(6, swizzled, error);
+    check_fail_is("failed check first", swizzled);
+    if (u_l2.reads_of(error) != 2 || u_l2.reads_of(swizzled) != 2) begin
+      note_error($sformatf("handles %06h and %06h read %0d and %0d times, expected twice each", error, swizzled,
+                           u_l2.reads_of(error), u_l2.reads_of(swizzled)));
+    end
+  endtask
+
   // Every invalidate must flush the lanes and the descriptor cache, so a handle that lane 0 keeps
   // asking for misses and is fetched exactly once after each of them
   task automatic check_invalidate_flushes(input int count, input bit queued = 1'b0);
@@ -1862,6 +2056,9 @@ module dar_tb;
     lanes_scramble_high();
     start_run(1'b1);
     run_phases(0, phases - 1);
+    if (checked_state) begin
+      check_failed_handles(0, phases - 1);
+    end
     check_fetch_contexts();
     check_drain_entries();
   endtask
@@ -1943,12 +2140,17 @@ module dar_tb;
     $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
-    if ($test$plusargs("rev=final")) begin
+    if ($test$plusargs("rev=final") || $test$plusargs("rev=checked")) begin
       lane_folder = "/final";
       u_lane0.final_revision = 1'b1;
       u_lane1.final_revision = 1'b1;
       u_lane2.final_revision = 1'b1;
       u_lane3.final_revision = 1'b1;
+    end
+    if ($test$plusargs("rev=checked")) begin
+      lane_folder = "/checked";
+      checked_state = 1'b1;
+      u_l2.check_descriptors = 1'b1;
     end
     if (!$value$plusargs("case=%s", requested_case)) begin
       requested_case = test_name == "apb" ? "latency" : test_name;
@@ -1961,7 +2163,9 @@ module dar_tb;
       u_l2.verbose = 1'b1;
     end
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
-    if (lane_folder != "") begin
+    if (checked_state) begin
+      $display("checked state vectors");
+    end else if (lane_folder != "") begin
       $display("final revision vectors");
     end
     load_case(requested_case);

@@ -25,6 +25,7 @@ module dar_tb_axi (
     logic [255:0] data;
     logic [1:0]   response;
     logic [2:0]   id;
+    logic         rejected;
     int           handle;
     longint       due;
   } reply_t;
@@ -35,6 +36,7 @@ module dar_tb_axi (
   logic [255:0] new_descriptor [int];
   bit           new_error [int];
   bit           serve_new = 1'b0;
+  bit           check_descriptors = 1'b0;
 
   // Settings from the test
   logic [47:0]  heap_base = '0;
@@ -48,6 +50,7 @@ module dar_tb_axi (
   bit           reread_check = 1'b1;
   bit           hold_replies = 1'b0;
   int           held_handle = -1;
+  int           first_handle = -1;
   bit           bursts = 1'b0;
   bit           verbose = 1'b0;
 
@@ -67,6 +70,7 @@ module dar_tb_axi (
   bit           burst_hold = 1'b0;
   int           burst_left = 0;
   longint       reply_cycles [$];
+  int           reply_handles [$];
   int           read_count [int];
   longint       stored_at [int];
   bit           maybe_stored [int];
@@ -103,6 +107,15 @@ module dar_tb_axi (
       note_error($sformatf("%s has more than %0d descriptors", path, DEPTH - 1));
     end
     return loaded;
+  endfunction
+
+  // Drop the descriptors of the previous case
+  function automatic void forget();
+    old_descriptor.delete();
+    old_error.delete();
+    new_descriptor.delete();
+    new_error.delete();
+    serve_new = 1'b0;
   endfunction
 
   // A set in which a fetch failed may hold its LRU bits anywhere
@@ -202,6 +215,20 @@ module dar_tb_axi (
     return old_error.exists(handle) && old_error[handle];
   endfunction
 
+  // The checked state fails a reserved format code or swizzle mode 3
+  function automatic bit invalid(input logic [255:0] data);
+    return data[47:40] == 8'h00 || data[47:40] > 8'h0C || data[49:48] == 2'd3;
+  endfunction
+
+  function automatic bit rejected(input int handle, input bit after);
+    return check_descriptors && known(handle) && invalid(descriptor(handle, after));
+  endfunction
+
+  // The fetch of this handle fails, by an error reply or by the descriptor check
+  function automatic bit fails(input int handle, input bit after);
+    return descriptor_error(handle, after) || rejected(handle, after);
+  endfunction
+
   // The table of a handle is in the table store and has finished streaming
   function automatic bit in_store(input int handle, input longint now);
     return stored_at.exists(handle) && now - stored_at[handle] >= 20;
@@ -293,6 +320,7 @@ module dar_tb_axi (
       error_toggle++;
     end else begin
       reply.response = $urandom_range(99) < exokay_percent ? 2'd1 : 2'd0;
+      reply.rejected = check_descriptors && invalid(reply.data);
     end
     if (verbose) begin
       $display("cycle %0d axi: read of handle %06h on id %0d", cycle, handle, axi_arid);
@@ -339,12 +367,15 @@ module dar_tb_axi (
       // Read data channel
       if (presenting && axi_rready) begin
         reply_cycles.push_back(cycle);
+        reply_handles.push_back(presented.handle);
         if (verbose) begin
           $display("cycle %0d axi: reply for handle %06h on id %0d, response %0d", cycle, presented.handle,
                    presented.id, presented.response);
         end
         if (presented.response[1]) begin
           error_replies++;
+          disturb(presented.handle);
+        end else if (presented.rejected) begin
           disturb(presented.handle);
         end else begin
           stored_at[presented.handle] = cycle;
@@ -355,10 +386,27 @@ module dar_tb_axi (
       end
       if (!presenting && !hold_replies && !burst_hold) begin
         ready_count = 0;
+        chosen = -1;
         foreach (outstanding[i]) begin
           if (outstanding[i].due <= cycle && outstanding[i].handle != held_handle) begin
             ready_count++;
           end
+        end
+
+        // The reply of first_handle goes ahead of every other, once it is due
+        foreach (outstanding[i]) begin
+          if (outstanding[i].handle == first_handle) begin
+            ready_count = 0;
+            if (outstanding[i].due <= cycle) begin
+              chosen = i;
+              first_handle = -1;
+            end
+          end
+        end
+        if (chosen >= 0) begin
+          presented = outstanding[chosen];
+          outstanding.delete(chosen);
+          presenting = 1'b1;
         end
         if (ready_count > 0) begin
           pick = $urandom_range(ready_count - 1);

@@ -415,7 +415,7 @@ module dar_tb_lane #(
   function automatic void check_model(input logic [383:0] vector);
     int          handle = handle_of(vector);
     logic [195:0] expected = vector[195:0];
-    if (dar_tb.u_l2.descriptor_error(handle, 1'b0)) begin
+    if (dar_tb.u_l2.fails(handle, 1'b0)) begin
       return;
     end
     if (!model_matches(dar_tb.u_l2.descriptor(handle, 1'b0), 1'b0, vector, 1'b1, expected)
@@ -431,7 +431,7 @@ module dar_tb_lane #(
     bit  new_ok;
     if (record.mode == CHECK_OR_NEW || record.mode == CHECK_NEW) begin
       check_model(record.vector);
-      if (dar_tb.u_l2.descriptor_error(handle, 1'b1)) begin
+      if (dar_tb.u_l2.fails(handle, 1'b1)) begin
         new_ok = failed_ok;
       end else begin
         new_ok = model_matches(dar_tb.u_l2.descriptor(handle, 1'b1), 1'b0, record.vector, 1'b1, seen)

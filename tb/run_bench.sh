@@ -11,10 +11,11 @@ jobs=4
 out=build/tb
 selected=()
 
-# Take --final, --no-build, --jobs N, --out DIR and the names of the runs to do (all when none is named)
+# Take --final, --checked, --no-build, --jobs N, --out DIR and the names of the runs to do (all when none is named)
 while [ $# -gt 0 ]; do
     case "$1" in
         --final) revision=final; extra+=("+rev=final"); shift ;;
+        --checked) revision=checked; extra+=("+rev=checked"); shift ;;
         --no-build) build=0; shift ;;
         --jobs) jobs=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
@@ -29,20 +30,28 @@ mkdir -p "$build_dir" "$log_dir"
 runs_from=designs/dar_top.json
 if [ "$revision" = final ]; then
     runs_from=designs/dar_lane_final.json
+elif [ "$revision" = checked ]; then
+    runs_from=designs/dar_top_checked.json
 fi
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$runs_from")
 
 # Take the RTL files in the order of the design description
 rtl_dir=rtl
-if [ "$revision" = final ] && [ "$build" = 1 ]; then
-    # Apply the final lane drop to a copy of the RTL, as make does
-    rtl_dir=$out/rtl-final
+if [ "$revision" != base ] && [ "$build" = 1 ]; then
+    # Apply the final lane drop, and for the checked state the descriptor check, to a copy of the RTL, as make does
+    rtl_dir=$out/rtl-$revision
     rm -rf "$rtl_dir"
     cp -r rtl "$rtl_dir"
-    if ! patch -s -d "$rtl_dir" -p2 < eco/dar_lane_wrap.patch; then
-        echo "bench: eco/dar_lane_wrap.patch does not apply"
-        exit 1
+    patches=(eco/dar_lane_wrap.patch)
+    if [ "$revision" = checked ]; then
+        patches+=(eco/dar_top_check.patch)
     fi
+    for patch_file in "${patches[@]}"; do
+        if ! patch -s -d "$rtl_dir" -p2 < "$patch_file"; then
+            echo "bench: $patch_file does not apply"
+            exit 1
+        fi
+    done
 fi
 rtl=$(python3 - "$rtl_dir" <<'PY'
 import json, os, sys
