@@ -57,7 +57,8 @@ CI_JOBS := $(addprefix ci-function-,$(LEVELS)) ci-function-dar_lane_final ci-fun
 .PHONY: ci ci-flow
 ci-flow: ci-lane-gpl $(addprefix ci-early-,$(LEVELS))
 
-ci: cases-check
+# The patched copies of the RTL are made first, since two of the jobs below read the final copy
+ci: cases-check $(CHECKED_RTL)/.patched
 	@mkdir -p build/ci
 	@for job in $(CI_JOBS); do \
 		( $(MAKE) --no-print-directory SIGNOFF_JOBS=3 $$job > build/ci/$$job.log 2>&1; \
