@@ -477,10 +477,11 @@ analysis is an assumed figure per macro.
 Hand-off folder
 ---------------
 
-``make handoff`` builds every view of both revisions and collects them in
-``build/handoff/``. It builds the base revision of every level, then the final
-lane (``REV=final``), then the final top's drop-in, and last
-``scripts/manifest.py`` copies the views and writes ``manifest.json``. Stages
+``make handoff`` builds every view of both revisions and of the checked state
+and collects them in ``build/handoff/``. It builds the base revision of every
+level, then the final lane (``REV=final``), then the final top's drop-in, then
+the checked top, and last ``scripts/manifest.py`` copies the views and writes
+``manifest.json``. Stages
 already built are not run again, but a build from a clean checkout takes
 hours. The views are not committed.
 
@@ -496,10 +497,13 @@ hours. The views are not committed.
        ``<level>_slow.spef``, ``<level>_typical.spef``,
        ``<level>_fast.spef``, ``<level>_func.sdc``, ``<level>_shift.sdc``,
        ``<level>_spares.txt``
-   * - ``dar_top-base``, ``dar_top-final``
+   * - ``dar_top-base``, ``dar_top-final``, ``dar_top-checked``
      - ``dar_top.gds``, ``dar_top.v``, ``dar_top_slow.spef``,
        ``dar_top_typical.spef``, ``dar_top_fast.spef``,
-       ``dar_top_func.sdc``, ``dar_top_shift.sdc``, ``dar_top_spares.txt``
+       ``dar_top_func.sdc``, ``dar_top_shift.sdc``, ``dar_top_spares.txt``,
+       and in ``dar_top-checked`` also ``dar_top_changes.txt``
+   * - top of the folder
+     - ``manifest.json``, ``integration.rst`` (these notes)
 
 The corners slow, typical and fast are SS, TT and FF. The netlists are the
 routed netlists with the scan chains stitched, and the top's GDS contains the
@@ -514,6 +518,15 @@ routed database (``6_final.odb``) under ``build/spares/`` and fails if the
 database cannot be read or holds no spare cell. A partition's spares stand in
 its own list, not in the top's. The final top's list is the base top's, since
 the drop-in changes none of the top's own cells.
+The checked top's list marks each spare as used,
+with its use in the change and its output net, or free.
+
+``dar_top_changes.txt`` is the checked state's change list against the final
+top, written by ``scripts/change_list.py`` from the patch's list of used spares
+and the stage's comparison with its start. It gives the spares used with their
+places, the nets rerouted, the layers changed and so the masks to make again
+(M1 to M5 and V1 to V4 in the run of ``runs/2026-12-23-checked.rst``), and fails
+if a clock net, a cell or a place changed.
 
 ``manifest.json`` holds the commit of the checkout that ran the target, whether
 its tree was clean (with the changed paths if not), and for every file its

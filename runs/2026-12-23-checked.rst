@@ -170,6 +170,13 @@ worst hold +1.9 ps at FF in func and shift on ``u_lane0/miss_handle[11]`` to
 ``u_miss.request_handle[0][11]``, as in the final top. Power 112.8 mW. The
 ``mutants`` check passed at 93.3% with three survivors, listed below.
 
+Once the bench of the checked state was committed (``b64d6f4``),
+``signoff run signoff/dar_top_checked.toml -j 8 --record`` on the same built
+checked top gave SIGNOFF PASS with 30 checks passed (DRC 1,358 s, mutants 93.3%
+with the same three survivors), and wrote the configuration's rows into
+``runs/signoff.csv`` (``7937b86``). The figures are those of the run above:
+setup +16.5 ps, hold +1.9 ps, 24 nets rerouted, 112.8 mW.
+
 Own checks of the checked state on this build: scan flush PASS (24 of 24 chains,
 23,002 flops, 142 spare flops apart), reset-x PASS, flat timing of the checked
 top with four final lanes and ``dar_desc`` PASS (func setup +7.0 ps at SS, hold

@@ -529,7 +529,7 @@ blank until a run reaches global or detailed routing.
    * - 2026-12-23
      - ``8fde9d4``
      - ``dar_top`` checked, metal-only on the final top, ``make checked-top``
-     - GDS; sign-off: all checks pass but ``record`` (no row yet)
+     - GDS; sign-off: SIGNOFF PASS with ``--record`` on ``b64d6f4``
      - +16.5 (sign-off)
      - 0
      - +1.9 (sign-off)
