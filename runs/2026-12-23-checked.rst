@@ -202,6 +202,16 @@ puts this register about 31 ps ahead of the lane's mean FF insertion (222.9
 ps) while staying within the lane's port skew limit. The change touches
 neither side, and the checked top's hold on the path is +1.9 ps, unchanged.
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of ``7937b86`` passed in 9
+min 0 s, with the checked design's source checks (``lock``, ``design``,
+``bench``, ``coverage``, ``mutants``) as a sixth job. An earlier clean clone
+failed the final lane's job: it and the checked job both made the final RTL
+copy at once, and one ``patch`` ran on the other's half-made copy. ``make ci``
+now makes both copies before it starts the jobs (``dff2241``).
+
 Weaknesses and items not done
 -----------------------------
 
@@ -211,5 +221,15 @@ Weaknesses and items not done
   the top no longer passes a swizzle-3 descriptor to ``dar_desc``. Mutants 12 (``!stream_next`` stuck at 1 in
   ``reply_ready``) and 91 (``copy_start`` stuck at 1 in ``u_apb``) survive too.
 * The 8 markers of the router's DRC near the box's edge were not traced.
-* The release run (clean checkout, every configuration with ``--release``)
-  and ``make checked-start-check`` on its build were not run.
+* The release run (clean checkout, every configuration with ``--release``),
+  ``make checked-start-check`` on its build and ``make handoff`` were not run.
+  The change list and the checked top's spare list were written by their
+  scripts on this build (11 used, 349 free), outside ``make handoff``.
+* ``check-targets-checked`` was not seen to pass whole here, for want of the
+  base lane.
+* ``make checked-start-check`` was tried on the release 1.1 clone against the
+  build of an earlier release 1.1 attempt (``0591bdf``, the same inputs for
+  synthesis, floorplan and placement): every stamped stage of the final lane
+  and ``dar_desc`` had equal inputs, and the final top equalled its saved copy
+  in cells, places, connections and wiring. Taking the checked top as the
+  start failed on its 24 rewired nets, as it must.
