@@ -585,7 +585,9 @@ checked-top: $(CHECKED_REP)/metal_eco.txt
 	@cat $< $(CHECKED_REP)/final_summary.txt
 
 # The checked top's start against release 1.1's final top, for the release record: no input of the base and final
-# stages changed since release 1.1's commit, every stamped stage's inputs equal those of release 1.1's build with
+# stages changed since release 1.1's commit, flow.mk lost no line outside the lane's metal-only stage
+# (scripts/flow_mk_check.py, which must fail a copy without dar_desc's stage rules), every stamped stage's inputs
+# equal those of release 1.1's build with
 # the folders named alike, and the final top has the same cells, places, connections and wiring. The negative run
 # takes the checked top as the start and must fail on its rewired nets.
 RELEASE11_COMMIT := 28314af
@@ -605,8 +607,14 @@ checked-start-check:
 	@mkdir -p $(CHECKED_REP)
 	cd $(PROJECT_ROOT) && git diff --exit-code --stat $(RELEASE11_COMMIT) -- \
 		$$(git ls-tree -r --name-only $(RELEASE11_COMMIT) $(START_INPUTS))
-	@if cd $(PROJECT_ROOT) && git diff $(RELEASE11_COMMIT) -- flow/flow.mk | grep -q '^-[^-]'; then \
-		echo "checked-start-check: flow/flow.mk lost or changed lines since $(RELEASE11_COMMIT)"; exit 1; fi
+	cd $(PROJECT_ROOT) && git show $(RELEASE11_COMMIT):flow/flow.mk > $(CHECKED_REP)/flow.mk.release11
+	$(PYTHON) $(PROJECT_ROOT)/scripts/flow_mk_check.py --old $(CHECKED_REP)/flow.mk.release11 \
+		--new $(PROJECT_ROOT)/flow/flow.mk > $(CHECKED_REP)/flow_mk_check.txt || { cat $(CHECKED_REP)/flow_mk_check.txt; exit 1; }
+	cat $(CHECKED_REP)/flow_mk_check.txt
+	grep -v 'level_rules,desc,dar_desc,base' $(PROJECT_ROOT)/flow/flow.mk > $(CHECKED_REP)/flow.mk.negative
+	@if $(PYTHON) $(PROJECT_ROOT)/scripts/flow_mk_check.py --old $(CHECKED_REP)/flow.mk.release11 \
+		--new $(CHECKED_REP)/flow.mk.negative > /dev/null; then \
+		echo "checked-start-check: a flow.mk without dar_desc's stage rules passed"; exit 1; fi
 	$(start_check) --start $(CHECKED_START_RES)/6_final.odb --report $(CHECKED_REP)/start_check.txt
 	@if $(start_check) --start $(CHECKED_RES)/6_final.odb --report $(CHECKED_REP)/start_check_negative.txt \
 		> /dev/null 2>&1; then echo "checked-start-check: the checked top passed as the start"; exit 1; fi
