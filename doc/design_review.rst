@@ -511,5 +511,9 @@ status names the run that shows it.
        input of the base and final stages changes. The release run compares
        the start's stage fingerprints, cells, places and wiring with release
        1.1's final top.
-     - The release run's record
-     - open until the release run
+     - ``make checked-start-check`` after the release run
+       (``runs/2026-12-23-release12.rst``)
+     - fixed, shown in the release run: no input of the base and final stages differs from release
+       1.1's commit, every stamped stage's inputs equal release 1.1's, and the
+       start's 76,993 cells, places and 18,904 nets' connections and wiring
+       equal release 1.1's final top

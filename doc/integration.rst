@@ -525,7 +525,8 @@ with its use in the change and its output net, or free.
 top, written by ``scripts/change_list.py`` from the patch's list of used spares
 and the stage's comparison with its start. It gives the spares used with their
 places, the nets rerouted, the layers changed and so the masks to make again
-(M1 to M5 and V1 to V4 in the run of ``runs/2026-12-23-checked.rst``), and fails
+(M1 to M5 and V1 to V4 in the runs of ``runs/2026-12-23-checked.rst`` and
+``runs/2026-12-23-release12.rst``), and fails
 if a clock net, a cell or a place changed.
 
 ``manifest.json`` holds the commit of the checkout that ran the target, whether

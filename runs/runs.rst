@@ -537,6 +537,72 @@ blank until a run reaches global or detailed routing.
      - 0
      - 2,141
      - ``2026-12-23-checked.rst``
+   * - 2026-12-23
+     - ``c61449a``
+     - ``dar_lane`` base, clean checkout (release 1.2)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +5.1 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 3,750
+     - ``2026-12-23-release12.rst``
+   * - 2026-12-23
+     - ``c61449a``
+     - ``dar_desc``, clean checkout (release 1.2)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +7.0 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0
+     - 2,483
+     - ``2026-12-23-release12.rst``
+   * - 2026-12-23
+     - ``c61449a``
+     - ``dar_top`` base, clean checkout (release 1.2)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +16.5 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 2,141
+     - ``2026-12-23-release12.rst``
+   * - 2026-12-23
+     - ``c61449a``
+     - ``dar_lane`` final, clean checkout (release 1.2)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +3.5 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 4,047
+     - ``2026-12-23-release12.rst``
+   * - 2026-12-23
+     - ``c61449a``
+     - ``dar_top`` final (drop-in), clean checkout (release 1.2)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +16.5 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 2,141
+     - ``2026-12-23-release12.rst``
+   * - 2026-12-23
+     - ``c61449a``
+     - ``dar_top`` checked (metal-only on the final top), clean checkout (release 1.2)
+     - GDS; ``--release``: SIGNOFF PASS
+     - +16.5 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 2,141
+     - ``2026-12-23-release12.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.
