@@ -255,6 +255,13 @@ view, an empty view and a missing note, the spare list on a file that is no
 database, and the change list on a used spare whose output net was not
 rerouted, each as it must.
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of ``e6af4b9`` (release
+1.2's commit plus this record, the README and docs) passed with exit 0 in 10
+min 41 s.
+
 Items not done
 --------------
 
