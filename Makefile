@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include flow/lowpower.mk
 include $(wildcard scripts/*.mk)
 
 PYTHON ?= python3
@@ -40,6 +41,13 @@ ci-function-dar_lane_final: $(FINAL_RTL)/.patched
 ci-function-dar_top_checked: $(CHECKED_RTL)/.patched
 	signoff run signoff/dar_top_checked.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/ci/function-dar_top_checked
 
+# The lowpower levels' checks read the lowpower copy of the RTL
+LOWPOWER_CONFIGS := dar_lane_lowpower dar_desc_lowpower dar_top_lowpower
+
+.PHONY: $(addprefix ci-function-,$(LOWPOWER_CONFIGS))
+$(addprefix ci-function-,$(LOWPOWER_CONFIGS)): ci-function-%: $(LOWPOWER_RTL)/.patched
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/ci/function-$*
+
 # Constraints and taps before routing: the lane on its placed database, the others on their netlists
 .PHONY: ci-early-dar_lane ci-early-dar_desc ci-early-dar_top
 ci-early-dar_lane: lane-gpl
@@ -52,13 +60,14 @@ ci-early-dar_top: top-synth
 	signoff run signoff/dar_top.toml -j $(SIGNOFF_JOBS) --early $(top_RES)/1_2_yosys.v --out build/ci/early-dar_top
 
 # Everything that CI runs: the three source-only checks and the flow side by side, each with its own log
-CI_JOBS := $(addprefix ci-function-,$(LEVELS)) ci-function-dar_lane_final ci-function-dar_top_checked ci-flow
+CI_JOBS := $(addprefix ci-function-,$(LEVELS)) ci-function-dar_lane_final ci-function-dar_top_checked \
+	$(addprefix ci-function-,$(LOWPOWER_CONFIGS)) ci-flow
 
 .PHONY: ci ci-flow
 ci-flow: ci-lane-gpl $(addprefix ci-early-,$(LEVELS))
 
-# The patched copies of the RTL are made first, since two of the jobs below read the final copy
-ci: cases-check $(CHECKED_RTL)/.patched
+# The patched copies of the RTL are made first, since jobs below read the final, checked and lowpower copies
+ci: cases-check $(LOWPOWER_RTL)/.patched
 	@mkdir -p build/ci
 	@for job in $(CI_JOBS); do \
 		( $(MAKE) --no-print-directory SIGNOFF_JOBS=3 $$job > build/ci/$$job.log 2>&1; \
@@ -80,16 +89,21 @@ ci: cases-check $(CHECKED_RTL)/.patched
 # project's own checks follow for each revision. A failure is reported at the end, after every run has had its
 # turn. The final revision is the final lane and the base top with that lane dropped in; dar_desc is shared. The
 # checked top is the final top with the descriptor check routed in metal alone on its spare cells.
-CONFIGS := dar_lane dar_desc dar_top dar_lane_final dar_top_final dar_top_checked
+CONFIGS := dar_lane dar_desc dar_top dar_lane_final dar_top_final dar_top_checked dar_lane_lowpower dar_desc_lowpower \
+	dar_top_lowpower
 SIGNOFF_OUT_dar_lane := build/signoff/dar_lane-base
 SIGNOFF_OUT_dar_desc := build/signoff/dar_desc
 SIGNOFF_OUT_dar_top := build/signoff/dar_top-base
 SIGNOFF_OUT_dar_lane_final := build/signoff/dar_lane-final
 SIGNOFF_OUT_dar_top_final := build/signoff/dar_top-final
 SIGNOFF_OUT_dar_top_checked := build/signoff/dar_top-checked
+SIGNOFF_OUT_dar_lane_lowpower := build/signoff/dar_lane-lowpower
+SIGNOFF_OUT_dar_desc_lowpower := build/signoff/dar_desc-lowpower
+SIGNOFF_OUT_dar_top_lowpower := build/signoff/dar_top-lowpower
 OWN_CHECKS := scan-flush reset-x flat-timing check-targets
 OWN_CHECKS_final := scan-flush-final reset-x-final flat-timing-final check-targets-final
 OWN_CHECKS_checked := scan-flush-checked reset-x-checked flat-timing-checked check-targets-checked
+OWN_CHECKS_lowpower := lowpower-equiv scan-flush-lowpower reset-x-lowpower flat-timing-lowpower check-targets-lowpower
 
 .PHONY: signoff $(addprefix signoff-,$(CONFIGS)) $(addprefix build-,$(CONFIGS))
 build-dar_lane: lane-route lane-abstract
@@ -108,6 +122,10 @@ SIGNOFF_FLAGS ?=
 signoff-dar_top: signoff-dar_lane signoff-dar_desc
 signoff-dar_top_final: signoff-dar_desc signoff-dar_lane_final
 signoff-dar_top_checked: signoff-dar_desc signoff-dar_lane_final
+# The lowpower levels' [frozen] starts are the base lane, dar_desc and the base top
+signoff-dar_lane_lowpower: build-dar_lane
+signoff-dar_desc_lowpower: build-dar_desc
+signoff-dar_top_lowpower: signoff-dar_desc_lowpower signoff-dar_lane_lowpower build-dar_top
 $(addprefix signoff-,$(CONFIGS)): signoff-%: build-%
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*) \
@@ -136,19 +154,26 @@ check-targets-checked:
 	$(MAKE) --no-print-directory TARGETS_REVISION=checked TARGETS_SPARES_USED=$(TARGETS_CHECKED_SPARES_USED) \
 		TARGETS_OUT=build/targets/checked check-targets
 
+# Own checks of the lowpower state, with four lowpower lanes and the lowpower dar_desc. Its SDC reads REV=lowpower,
+# which times the lanes as the final revision's.
+.PHONY: flat-timing-lowpower
+flat-timing-lowpower:
+	$(MAKE) --no-print-directory FLAT_REV=lowpower FLAT_TOP_DIR=$(FLAT_RESULTS)/dar_top/lowpower \
+		FLAT_DESC_DIR=$(FLAT_RESULTS)/dar_desc/lowpower FLAT_OUT=$(FLAT_ROOT)/build/flat/dar_top-lowpower flat-timing
+
 # Run the own checks one after another beside the top's sign-off runs
 # Each check is a make of its own, and two of them at once would rewrite the same stage stamps.
 .PHONY: own-checks
-own-checks: build-dar_top_final build-dar_top_checked
+own-checks: build-dar_top_final build-dar_top_checked build-dar_top_lowpower
 	@mkdir -p build/signoff
-	@for check in $(OWN_CHECKS) $(OWN_CHECKS_final) $(OWN_CHECKS_checked); do \
+	@for check in $(OWN_CHECKS) $(OWN_CHECKS_final) $(OWN_CHECKS_checked) $(OWN_CHECKS_lowpower); do \
 		$(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; \
 		echo $$? > build/signoff/$$check.status; \
 	done
 
-signoff: signoff-dar_top signoff-dar_top_final signoff-dar_top_checked own-checks
+signoff: signoff-dar_top signoff-dar_top_final signoff-dar_top_checked signoff-dar_top_lowpower own-checks
 	@failed=0; \
-	for item in $(CONFIGS) $(OWN_CHECKS) $(OWN_CHECKS_final) $(OWN_CHECKS_checked); do \
+	for item in $(CONFIGS) $(OWN_CHECKS) $(OWN_CHECKS_final) $(OWN_CHECKS_checked) $(OWN_CHECKS_lowpower); do \
 		status=$$(cat build/signoff/$$item.status 2>/dev/null || echo missing); \
 		verdict=$$(grep -h -E "^SIGNOFF|verdict|^SCAN FLUSH|^flat_timing: (PASS|FAIL)" build/signoff/$$item.log 2>/dev/null | tail -n 1); \
 		echo "signoff: $$item exit $$status $$verdict"; \

@@ -1228,6 +1228,64 @@ routing, ``flow/tcl/metal_eco_budget.tcl`` times the paths through the new net
 on placement estimates and fails on a negative slack (``budget.txt`` in the
 stage's folder). The routed figures are in the run records.
 
+Lowpower state
+--------------
+
+The lowpower state has the checked state's function at every port and in every
+cycle, in the released outlines and pins, with the clock taken from registers
+and SRAMs in the cycles where they have nothing to load. Its RTL is the checked
+copy with ``eco/dar_lowpower.patch``, and every level is built again from
+synthesis (``flow/lowpower.mk``, results in the flow variant ``lowpower``).
+
+Each gate is a ``dar_clock_gate`` whose enable is a load condition that the
+function already uses, so the state of every gated register is the same as in
+the checked state, except where the table below names a qualifier. There the
+register holds a value that the checked state would overwrite, and no reader
+uses it outside the qualifier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Registers or macro
+     - Gate enable
+     - Why the held value is never read
+   * - Every SRAM (12)
+     - the macro's chip enable
+     - The read data are taken only in the cycle after an access. After an
+       idle edge the read data now hold where the bench's SRAM model inverts
+       them, so the locked bench, which fails on any later use, still checks
+       this.
+   * - ``dar_lane_fill`` write registers (286 per lane)
+     - ``fill_valid`` and ``fill_target[4]``, the next state of ``write``
+     - Slot, beat, data and header are read only while ``write`` is set: the
+       table SRAM's write port and address, the slot tags' ``write_here``, the
+       header gates and ``failed`` under ``last_beat``. ``write`` is set only in
+       the cycle after a load, which an assertion in the module checks.
+   * - ``dar_desc_lookup`` context handles and ways, LRU bits
+     - ``miss``; reset, ``hit`` or ``miss``
+     - No qualifier: they change only in those cycles.
+   * - ``dar_top_counters`` counters, ``dar_top_cdc`` heap base,
+       ``dar_top_axi`` read addresses, ``dar_top_miss`` slot numbers
+     - reset or the counter's event; the settings take; the address
+       registers' own load conditions; reset or any lane added
+     - No qualifier.
+
+The SRAM gates have ``SE`` tied low, since no SRAM is on a scan chain. Every
+other gate has ``SE`` on ``scan_en``.
+
+A gated SRAM needs its own clock tree step. The released step takes every SRAM
+clock pin off the tree and hangs it on the nearest ungated leaf, which would
+undo the gate. In the lowpower state the gate in front of each SRAM is taken
+off instead (``flow/tcl/cts_prepare_gated.tcl``). After the tree is built,
+``flow/tcl/cts_gated.tcl`` measures the arrival that the released step would
+give the SRAM, places the gate beside the SRAM's clock pin, and hangs it on the
+net of the leaf's path to the root, with the gate size, that brings the SRAM's
+arrival nearest that goal at SS and FF. The SRAM then meets its inputs and
+outputs as in the released levels, and the hold repair at its inputs stays as
+it was. The released steps follow unchanged, so each partition's insertion
+delay is padded to the same targets.
+
 Sizes and results
 -----------------
 

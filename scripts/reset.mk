@@ -3,7 +3,7 @@
 RESET_DIR := build/reset
 RESET_MUTANT := $(RESET_DIR)/negative/rtl/dar_top_axi.sv
 
-.PHONY: reset-x reset-x-final reset-x-checked reset-x-negative
+.PHONY: reset-x reset-x-final reset-x-checked reset-x-lowpower reset-x-negative
 reset-x:
 	scripts/reset_x.sh --out $(RESET_DIR)/run
 
@@ -17,6 +17,10 @@ RESET_CHECKED_OUT ?= $(RESET_DIR)/checked
 
 reset-x-checked: $(RESET_CHECKED_RTL)/.patched
 	scripts/reset_x.sh --out $(RESET_CHECKED_OUT) --rtl $(RESET_CHECKED_RTL)
+
+# The lowpower state, on the checked copy with the lowpower patch
+reset-x-lowpower: $(LOWPOWER_RTL)/.patched
+	scripts/reset_x.sh --out $(RESET_DIR)/lowpower --rtl $(LOWPOWER_RTL)
 
 # Remove the reset of the register behind axi_arvalid and expect the check to fail on it
 reset-x-negative:

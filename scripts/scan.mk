@@ -37,3 +37,13 @@ scan-flush-dar_lane scan-flush-dar_desc scan-flush-dar_top: scan-flush-%:
 # the spare pattern. Pass only if all three flushes miss, the third on the flop named as a spare.
 scan-flush-negative:
 	$(SCAN_FLUSH) negative --top dar_desc --netlist $(SCAN_NETLIST_dar_desc) --out build/scan/negative
+
+# The lowpower state has a netlist of its own at every level
+SCAN_LOWPOWER_OUT ?= build/scan/lowpower
+SCAN_LOWPOWER_NETLISTS = SCAN_NETLIST_dar_lane=build/flow/results/asap7/dar_lane/lowpower/6_final.v \
+	SCAN_NETLIST_dar_desc=build/flow/results/asap7/dar_desc/lowpower/6_final.v \
+	SCAN_NETLIST_dar_top=build/flow/results/asap7/dar_top/lowpower/6_final.v
+
+.PHONY: scan-flush-lowpower
+scan-flush-lowpower:
+	$(MAKE) --no-print-directory $(SCAN_LOWPOWER_NETLISTS) SCAN_OUT=$(SCAN_LOWPOWER_OUT) scan-flush

@@ -11,11 +11,12 @@ jobs=4
 out=build/tb
 selected=()
 
-# Take --final, --checked, --no-build, --jobs N, --out DIR and the names of the runs to do (all when none is named)
+# Take --final, --checked, --lowpower, --no-build, --jobs N, --out DIR and the names of the runs to do (all when none is named)
 while [ $# -gt 0 ]; do
     case "$1" in
         --final) revision=final; extra+=("+rev=final"); shift ;;
         --checked) revision=checked; extra+=("+rev=checked"); shift ;;
+        --lowpower) revision=lowpower; extra+=("+rev=checked"); shift ;;
         --no-build) build=0; shift ;;
         --jobs) jobs=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
@@ -32,19 +33,25 @@ if [ "$revision" = final ]; then
     runs_from=designs/dar_lane_final.json
 elif [ "$revision" = checked ]; then
     runs_from=designs/dar_top_checked.json
+elif [ "$revision" = lowpower ]; then
+    runs_from=designs/dar_top_lowpower.json
 fi
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$runs_from")
 
 # Take the RTL files in the order of the design description
 rtl_dir=rtl
 if [ "$revision" != base ] && [ "$build" = 1 ]; then
-    # Apply the final lane drop, and for the checked state the descriptor check, to a copy of the RTL, as make does
+    # Apply the final lane drop, for the checked state the descriptor check, and for the lowpower state both and
+    # the lowpower patch, to a copy of the RTL, as make does
     rtl_dir=$out/rtl-$revision
     rm -rf "$rtl_dir"
     cp -r rtl "$rtl_dir"
     patches=(eco/dar_lane_wrap.patch)
-    if [ "$revision" = checked ]; then
+    if [ "$revision" = checked ] || [ "$revision" = lowpower ]; then
         patches+=(eco/dar_top_check.patch)
+    fi
+    if [ "$revision" = lowpower ]; then
+        patches+=(eco/dar_lowpower.patch)
     fi
     for patch_file in "${patches[@]}"; do
         if ! patch -s -d "$rtl_dir" -p2 < "$patch_file"; then

@@ -1,0 +1,77 @@
+# Lowpower state: the checked state's function with the power that the workload shows can be saved taken out
+#
+# The RTL is a copy of the checked RTL with eco/dar_lowpower.patch. Each level is built again from synthesis with
+# a configuration of its own (flow/<level>_lowpower/config.mk) and the stage rules of flow/flow.mk, so that no
+# input, command or fingerprint of the base, final or checked stages changes. Results go to
+# build/flow/results/asap7/<level>/lowpower.
+
+LOWPOWER_PATCH := $(PROJECT_ROOT)/eco/dar_lowpower.patch
+LOWPOWER_ROOT := $(BUILD_DIR)/lowpower
+LOWPOWER_RTL := $(LOWPOWER_ROOT)/rtl
+
+$(LOWPOWER_RTL)/.patched: $(CHECKED_RTL)/.patched $(LOWPOWER_PATCH)
+	rm -rf $(LOWPOWER_RTL)
+	mkdir -p $(LOWPOWER_ROOT)
+	cp -r $(CHECKED_RTL) $(LOWPOWER_RTL)
+	rm $(LOWPOWER_RTL)/.patched
+	patch -d $(LOWPOWER_ROOT) -p1 --no-backup-if-mismatch < $(LOWPOWER_PATCH)
+	touch $@
+
+.PHONY: lowpower-rtl
+lowpower-rtl: $(LOWPOWER_RTL)/.patched
+
+# ORFS for one lowpower level: $(1) design
+orfs_lowpower = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/$(1)_lowpower/config.mk WORK_HOME=$(FLOW_WORK) REV=lowpower FLOW_VARIANT=lowpower \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+# Clock tree of a level with gated SRAM clocks (cts_gated.tcl)
+# The released tree step takes every SRAM clock pin off the tree and hangs it on an ungated leaf, which would
+# undo a gate in the SRAM wrapper. Here no SRAM pin is taken off; the gate in front of each SRAM is, and it is
+# hung where the SRAM's clock arrives as the released tree would clock the SRAM, then the released steps follow
+# (CTS_GATED_NEXT).
+CTS_GATED = PRE_CTS_TCL=$(FLOW_DIR)/tcl/cts_prepare_gated.tcl POST_CTS_TCL=$(FLOW_DIR)/tcl/cts_gated.tcl \
+	CTS_DETACH='no_sram_detached clk' CTS_GATED_TOLERANCE=5 \
+	CTS_GATED_SIZES='ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L'
+CTS_GATED_TCL = $(addprefix $(FLOW_DIR)/tcl/,cts_prepare_gated.tcl cts_gated.tcl)
+
+# Settings that flow.mk gives the final lane and the released levels, for the lowpower levels
+CTS_LEVEL_dar_lane_lowpower = $(CTS_GATED) CTS_GATED_NEXT=$(FLOW_DIR)/tcl/cts_reach.tcl
+CTS_EXTRA_dar_lane_lowpower = $(CTS_GATED_TCL) $(FLOW_DIR)/tcl/cts_reach.tcl
+GRT_LEVEL_dar_lane_lowpower = $(GRT_LEVEL_dar_lane_final)
+GRT_EXTRA_dar_lane_lowpower = $(GRT_EXTRA_dar_lane_final)
+ECO_PORT_TOLERANCE_dar_lane_lowpower = $(ECO_PORT_TOLERANCE_dar_lane_final)
+ECO_CUT_TARGETS_dar_lane_lowpower = $(ECO_CUT_TARGETS_dar_lane_final)
+ECO_EXTRA_dar_lane_lowpower = $(ECO_EXTRA_dar_lane_final)
+CTS_LEVEL_dar_desc_lowpower = $(CTS_GATED) CTS_GATED_NEXT=$(FLOW_DIR)/tcl/cts_repair.tcl
+CTS_EXTRA_dar_desc_lowpower = $(CTS_GATED_TCL)
+
+LOWPOWER_ABSTRACTS := $(BUILD_DIR)/abstract/dar_lane-lowpower/dar_lane.lef \
+	$(BUILD_DIR)/abstract/dar_desc-lowpower/dar_desc.lef
+
+$(eval $(call level_rules,lplane,dar_lane,lowpower,))
+$(eval $(call level_rules,lpdesc,dar_desc,lowpower,))
+$(eval $(call level_rules,lptop,dar_top,lowpower,$(LOWPOWER_ABSTRACTS)))
+lplane_ORFS = $(call orfs_lowpower,dar_lane)
+lpdesc_ORFS = $(call orfs_lowpower,dar_desc)
+lptop_ORFS = $(call orfs_lowpower,dar_top)
+
+$(lplane_OBJ)/vars.sh $(lpdesc_OBJ)/vars.sh $(lptop_OBJ)/vars.sh: $(LOWPOWER_RTL)/.patched
+
+# The top's GDS merges the lowpower partitions' layouts
+$(lptop_RES)/6_final.gds: $(BUILD_DIR)/dar_lane-lowpower/final.gds $(BUILD_DIR)/dar_desc-lowpower/final.gds
+
+$(eval $(call abstract_rules,lplane,dar_lane,lowpower))
+$(eval $(call abstract_rules,lpdesc,dar_desc,lowpower))
+$(eval $(call abstract_rules,lptop,dar_top,lowpower))
+$(eval $(call view_rules,lplane,dar_lane,lowpower))
+$(eval $(call view_rules,lpdesc,dar_desc,lowpower))
+$(eval $(call view_rules,lptop,dar_top,lowpower))
+
+.PHONY: build-dar_lane_lowpower build-dar_desc_lowpower build-dar_top_lowpower
+build-dar_lane_lowpower: $(INSERTION_STAMP)
+	$(MAKE) --no-print-directory lplane-route lplane-abstract
+build-dar_desc_lowpower: $(INSERTION_STAMP)
+	$(MAKE) --no-print-directory lpdesc-route lpdesc-abstract
+build-dar_top_lowpower: build-dar_lane_lowpower build-dar_desc_lowpower
+	$(MAKE) --no-print-directory lptop-route

@@ -1,0 +1,233 @@
+# Gated SRAM clocks after the tree (lowpower state), then the released steps (CTS_GATED_NEXT)
+#
+# cts_prepare_gated.tcl took the clock gate in front of each SRAM off the tree. Each SRAM's goal is the arrival
+# that the released step (cts_repair.tcl) would give it: on the leaf net of the nearest register that no clock
+# gate drives, when that register is within CTS_SRAM_REACH, or else behind a buffer of its own fed two levels
+# above that leaf. The goal is measured on the tree itself, with the SRAM pin hung so for the time of the
+# measure. The gate's size (CTS_GATED_SIZES) and the net of that leaf's path,
+# from the leaf up to the root, are those that bring the SRAM's arrival nearest the goal at both corners. An ICGx1
+# drives the SRAM's 25 fF clock pin about 100 ps slower than the released buffer does. Its threshold voltage is
+# then trimmed where that brings both corners nearer. The report names each SRAM with its goal and its arrival
+# (cts_gated.txt).
+source [file dirname [info script]]/clock_tools.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+proc gated_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# 1 when the net hangs below the clock port through buffers and inverters only
+proc gated_ungated_leaf {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [gated_driver $net]
+    if {$driver eq ""} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# The nets from a leaf up to the root, through buffers only
+proc gated_path_up {net} {
+  set path [list $net]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [gated_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend path $net
+  }
+  return $path
+}
+
+# Registers on ungated leaves, with their places
+set leaves [dict create]
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match DFF* $master]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {![dict exists $leaves $net]} {
+    dict set leaves $net [gated_ungated_leaf $net]
+  }
+  if {[dict get $leaves $net]} {
+    lassign [$inst getLocation] x y
+    lappend flops $x $y $net
+  }
+}
+
+proc gated_arrival {pin_name} {
+  estimate_parasitics -placement
+  set arrival [clock_pin_arrival $pin_name]
+  if {![dict exists $arrival slow] || ![dict exists $arrival fast]} {
+    utl::error FLOW 942 "no clock arrival at $pin_name"
+  }
+  return [list [dict get $arrival slow] [dict get $arrival fast]]
+}
+
+# Clock arrival at the driver of each net, from one timing update
+proc gated_net_arrivals {nets} {
+  estimate_parasitics -placement
+  set result {}
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$driver eq ""} {
+      set driver [[lindex [$net getBTerms] 0] getName]
+    }
+    set arrival [clock_pin_arrival $driver]
+    lappend result [list [dict get $arrival slow] [dict get $arrival fast]]
+  }
+  return $result
+}
+
+set clock_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set tolerance $::env(CTS_GATED_TOLERANCE)
+set lines {}
+set worst 0.0
+foreach pair $::flow_gated_srams {
+  lassign $pair sram_clk gate_clk
+  set sram [$sram_clk getInst]
+  set gate [$gate_clk getInst]
+  set gated_net [$sram_clk getNet]
+  set pin_name "[$sram getName]/clk"
+  lassign [$sram_clk getAvgXY] found x y
+
+  # The nearest ungated register's leaf
+  set best ""
+  set best_distance 1e12
+  foreach {flop_x flop_y net} $flops {
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLOW 943 "no ungated register near [$sram getName]"
+  }
+  set path [gated_path_up $best]
+  set parent [lindex $path [expr {min(2, [llength $path] - 1)}]]
+
+  # The goal: the SRAM hung as the released step hangs it, for the time of the measure
+  $sram_clk disconnect
+  set box [$sram getBBox]
+  set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  if {$best_distance <= $::env(CTS_SRAM_REACH) * $dbu} {
+    set how "on the leaf [$best getName]"
+    $sram_clk connect $best
+    lassign [gated_arrival $pin_name] goal_slow goal_fast
+    $sram_clk disconnect
+  } else {
+    set how "behind a buffer on [$parent getName]"
+    set buffer [odb::dbInst_create $block $clock_buffer gated_goal_buffer]
+    set net [odb::dbNet_create $block gated_goal_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $sram_clk connect $net
+    $buffer setLocation [expr {$x + $side * 4 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    lassign [gated_arrival $pin_name] goal_slow goal_fast
+    $sram_clk disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  $sram_clk connect $gated_net
+
+  # Measure each gate size on the goal's own net, and each net of the path in one timing update
+  # The gate stays where the placer put it, between its enable logic and the SRAM pin. Moved beside the pin, it
+  # sat in the lane's SRAM pin column, and that lane's global route stopped with GRT-0232 after the hold repair.
+  set reference [expr {$best_distance <= $::env(CTS_SRAM_REACH) * $dbu ? $best : $parent}]
+  lassign [gated_net_arrivals [list $reference]] reference_arrival
+  lassign $reference_arrival reference_slow reference_fast
+  set delays {}
+  foreach size $::env(CTS_GATED_SIZES) {
+    $gate swapMaster [[ord::get_db] findMaster $size]
+    $gate_clk connect $reference
+    lassign [gated_arrival $pin_name] slow fast
+    $gate_clk disconnect
+    lappend delays $size [list [expr {$slow - $reference_slow}] [expr {$fast - $reference_fast}]]
+  }
+  set arrivals [gated_net_arrivals $path]
+
+  # Take the net and size whose predicted arrival comes nearest the goal at both corners
+  set chosen ""
+  set chosen_error 1e12
+  foreach net $path net_arrival $arrivals {
+    lassign $net_arrival net_slow net_fast
+    foreach {size delay} $delays {
+      lassign $delay delay_slow delay_fast
+      set error [expr {max(abs($net_slow + $delay_slow - $goal_slow), abs($net_fast + $delay_fast - $goal_fast))}]
+      if {$error < $chosen_error} {
+        set chosen [list $net $size]
+        set chosen_error $error
+      }
+    }
+  }
+  lassign $chosen chosen size
+  $gate swapMaster [[ord::get_db] findMaster $size]
+  $gate_clk connect $chosen
+  puts [format "cts: %s predicted %.1f ps off its goal on %s as %s" [$gate getName] $chosen_error \
+    [$chosen getName] $size]
+
+  # Trim the threshold voltage where that brings both corners nearer
+  lassign [gated_arrival $pin_name] slow fast
+  set error [expr {max(abs($slow - $goal_slow), abs($fast - $goal_fast))}]
+  foreach flavour {R SL} {
+    if {$error <= $tolerance} {
+      break
+    }
+    set old [$gate getMaster]
+    regsub {_[A-Z]+$} [$old getName] "_$flavour" trial_name
+    $gate swapMaster [[ord::get_db] findMaster $trial_name]
+    lassign [gated_arrival $pin_name] trial_slow trial_fast
+    set trial_error [expr {max(abs($trial_slow - $goal_slow), abs($trial_fast - $goal_fast))}]
+    if {$trial_error < $error} {
+      lassign [list $trial_slow $trial_fast $trial_error] slow fast error
+    } else {
+      $gate swapMaster $old
+    }
+  }
+  set worst [expr {max($worst, $error)}]
+  set line [format "%s gate %s (%s) on %s: goal %.1f / %.1f ps (released: %s), arrival %.1f / %.1f ps, off by %.1f ps" \
+    [$sram getName] [$gate getName] [[$gate getMaster] getName] [$chosen getName] $goal_slow $goal_fast $how \
+    $slow $fast $error]
+  puts "cts: $line"
+  lappend lines $line
+}
+set report [open $::env(REPORTS_DIR)/cts_gated.txt w]
+puts $report "Gated SRAM clocks against the released tree's arrival, slow / fast, before the insertion padding"
+foreach line $lines {
+  puts $report $line
+}
+puts $report [format "worst %.1f ps over %d SRAMs" $worst [llength $::flow_gated_srams]]
+close $report
+
+source $::env(CTS_GATED_NEXT)
