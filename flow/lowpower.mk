@@ -38,8 +38,9 @@ CTS_GATED_TCL = $(addprefix $(FLOW_DIR)/tcl/,cts_prepare_gated.tcl cts_gated.tcl
 # Settings that flow.mk gives the final lane and the released levels, for the lowpower levels
 CTS_LEVEL_dar_lane_lowpower = $(CTS_GATED) CTS_GATED_NEXT=$(FLOW_DIR)/tcl/cts_reach.tcl
 CTS_EXTRA_dar_lane_lowpower = $(CTS_GATED_TCL) $(FLOW_DIR)/tcl/cts_reach.tcl
-GRT_LEVEL_dar_lane_lowpower = $(GRT_LEVEL_dar_lane_final)
-GRT_EXTRA_dar_lane_lowpower = $(GRT_EXTRA_dar_lane_final)
+GRT_LEVEL_dar_lane_lowpower = POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_hold_gated.tcl GRT_HOLD_MARGIN_PS=15 \
+	GRT_HOLD_SETUP_PS=20
+GRT_EXTRA_dar_lane_lowpower = $(FLOW_DIR)/tcl/grt_hold_gated.tcl
 ECO_PORT_TOLERANCE_dar_lane_lowpower = $(ECO_PORT_TOLERANCE_dar_lane_final)
 ECO_CUT_TARGETS_dar_lane_lowpower = $(ECO_CUT_TARGETS_dar_lane_final)
 ECO_EXTRA_dar_lane_lowpower = $(ECO_EXTRA_dar_lane_final)

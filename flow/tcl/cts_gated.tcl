@@ -4,11 +4,11 @@
 # that the released step (cts_repair.tcl) would give it: on the leaf net of the nearest register that no clock
 # gate drives, when that register is within CTS_SRAM_REACH, or else behind a buffer of its own fed two levels
 # above that leaf. The goal is measured on the tree itself, with the SRAM pin hung so for the time of the
-# measure. The gate's size (CTS_GATED_SIZES) and the net of that leaf's path,
-# from the leaf up to the root, are those that bring the SRAM's arrival nearest the goal at both corners. An ICGx1
-# drives the SRAM's 25 fF clock pin about 100 ps slower than the released buffer does. Its threshold voltage is
-# then trimmed where that brings both corners nearer. The report names each SRAM with its goal and its arrival
-# (cts_gated.txt).
+# measure. A far SRAM keeps that buffer, in front of its gate. The gate's size (CTS_GATED_SIZES) and the net of
+# that leaf's path to the root where the gate or its buffer hangs are those that bring the SRAM's arrival nearest
+# the goal at both corners. An ICGx1 drives the SRAM's 25 fF clock pin about 100 ps slower than the released
+# buffer does. The gate's threshold voltage is then trimmed where that brings both corners nearer. The report
+# names each SRAM with its goal and its arrival (cts_gated.txt).
 source [file dirname [info script]]/clock_tools.tcl
 
 set block [ord::get_db_block]
@@ -156,10 +156,22 @@ foreach pair $::flow_gated_srams {
     $buffer setPlacementStatus PLACED
     lassign [gated_arrival $pin_name] goal_slow goal_fast
     $sram_clk disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
   }
   $sram_clk connect $gated_net
+
+  # Keep the released buffer in front of a far SRAM's gate, so that the long clock wire has the same driver.
+  # Without it, the first lowpower dar_desc had its gates hung near the root over unbuffered wires, and at global
+  # route the hold repair left u_store2's inputs up to 24.7 ps short at FF (RSZ-0064).
+  if {$best_distance <= $::env(CTS_SRAM_REACH) * $dbu} {
+    set hang $gate_clk
+  } else {
+    set name "clkbuf_sram_[string map {. _ / _} [$sram getName]]"
+    $buffer rename $name
+    $net rename ${name}_clk
+    $gate_clk connect $net
+    set hang [$buffer findITerm A]
+    $hang disconnect
+  }
 
   # Measure each gate size on the goal's own net, and each net of the path in one timing update
   # The gate stays where the placer put it, between its enable logic and the SRAM pin. Moved beside the pin, it
@@ -170,9 +182,9 @@ foreach pair $::flow_gated_srams {
   set delays {}
   foreach size $::env(CTS_GATED_SIZES) {
     $gate swapMaster [[ord::get_db] findMaster $size]
-    $gate_clk connect $reference
+    $hang connect $reference
     lassign [gated_arrival $pin_name] slow fast
-    $gate_clk disconnect
+    $hang disconnect
     lappend delays $size [list [expr {$slow - $reference_slow}] [expr {$fast - $reference_fast}]]
   }
   set arrivals [gated_net_arrivals $path]
@@ -193,7 +205,7 @@ foreach pair $::flow_gated_srams {
   }
   lassign $chosen chosen size
   $gate swapMaster [[ord::get_db] findMaster $size]
-  $gate_clk connect $chosen
+  $hang connect $chosen
   puts [format "cts: %s predicted %.1f ps off its goal on %s as %s" [$gate getName] $chosen_error \
     [$chosen getName] $size]
 

@@ -1,0 +1,200 @@
+Lowpower state: breakdown and first builds
+==========================================
+
+This record covers the work of 2026-12-23 from 19:27 UTC on the lowpower state:
+the power breakdown of the checked state, the changes that it justifies, and
+the first builds of the lowpower levels. The checked state was rebuilt from
+``55589c2`` (whose stage inputs are release 1.2's, ``c61449a``) in an empty
+build folder with ``make -j3 signoff-dar_top_checked SIGNOFF_JOBS=4``, and its
+sign-off runs repeat release 1.2's figures: ``dar_desc`` 54.507 mW and the final
+lane 13.551 mW, as in ``runs/signoff.csv``.
+
+Where the power goes in the checked state
+-----------------------------------------
+
+Figures come from the sign-off command's ``power`` check (workload run, TT,
+extracted wires) and its ``power/instances.tsv``, sorted by
+``scripts/power_breakdown.py``. "Standard cells" is ``power_mw`` less
+``macro_power_mw``. A unit takes a register's own name, and an unnamed cell
+takes the unit of the first named cell that it drives.
+
+.. list-table:: By group (mW)
+   :header-rows: 1
+
+   * - Level
+     - ``power_mw``
+     - Macro (Liberty + allowance)
+     - Standard cells
+     - Clock
+     - Sequential
+     - Combinational
+     - Internal / switching / leakage
+   * - ``dar_lane`` final, each of four
+     - 13.551
+     - 7.301 (3.301 + 4.000)
+     - 6.250
+     - 2.318
+     - 2.394
+     - 1.538
+     - 7.027 / 2.320 / 0.204
+   * - ``dar_desc``
+     - 54.507
+     - 51.415 (25.415 + 26.000)
+     - 3.091
+     - 1.075
+     - 0.883
+     - 1.134
+     - 24.892 / 2.540 / 1.074
+
+.. list-table:: Standard cells by kind, ``dar_lane`` final (mW)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Internal
+     - Switching
+     - Total
+   * - Clock tree buffers and inverters
+     - 954
+     - 1.258
+     - 1.008
+     - 2.272
+   * - Registers
+     - 4,644
+     - 2.201
+     - 0.180
+     - 2.394
+   * - Logic
+     - 14,848
+     - 0.500
+     - 0.448
+     - 0.996
+   * - Repair buffers
+     - 939
+     - 0.047
+     - 0.265
+     - 0.316
+   * - Hold buffers
+     - 3,281
+     - 0.066
+     - 0.051
+     - 0.117
+   * - Port buffers
+     - 1,072
+     - 0.042
+     - 0.064
+     - 0.108
+   * - Clock gates
+     - 93
+     - 0.043
+     - 0.003
+     - 0.046
+
+By unit, the lane's standard cells are ``u_pixel`` 1.696 mW, ``u_fill`` 1.163
+(tree 0.661, registers 0.432), ``u_input`` 1.039, ``u_match`` 0.849,
+``u_quad`` 0.516, ``u_read`` 0.498 and ``u_out`` 0.281. Of the lane's 4,644
+registers only 137 are on the free-running clock in the final RTL, besides the
+286 write registers of ``dar_lane_fill``, which load on every edge. Those 286
+draw 0.392 mW themselves, and most of ``u_fill``'s tree share clocks them.
+
+``dar_desc``'s standard cells by kind: clock tree 1.072 mW (247 ``BUFx12``
+cells draw 1.023 of it), registers 0.883, logic 0.721, repair buffers 0.359,
+hold buffers 0.032 (1,799 cells). By unit: ``u_table`` 1.023 (logic 0.554),
+``u_lookup`` 0.936 (registers 0.465, tree 0.407) and ``u_build`` 0.506. In
+``u_lookup``, the 192 context handle, 8 way and 64 LRU registers are on the
+free-running clock and load only on a miss or a hit (0.344 mW themselves).
+
+The SRAMs' own Liberty power is almost all clock pin: each ``clk`` edge costs
+1.345 pJ, rise and fall, which is 2.87 mW per SRAM at 1.067 GHz whatever
+``ce_in`` does. That is 22.98 mW of ``dar_desc``'s 25.42 mW of macro internal
+power, and 2.87 mW of each lane's 3.30.
+
+The descriptor partition by phase
+---------------------------------
+
+The same check with a window (``[power]`` ``from_ns`` and ``to_ns`` on the
+bench's hit-window figures), in scratch configurations that include
+``signoff/dar_desc.toml`` (``make power-phases``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Length
+     - ``power_mw``
+     - Standard cells
+     - Clock
+     - Sequential
+     - Combinational
+   * - Warm-up (8 misses, fetches, table fills), 0 to 539 ns
+     - 539 ns
+     - 55.769
+     - 4.469
+     - 1.445
+     - 1.351
+     - 1.674
+   * - Hits, 539 to 924 ns
+     - 385 ns
+     - 53.577
+     - 2.075
+     - 0.802
+     - 0.538
+     - 0.736
+   * - After the hits, 924 ns to the end
+     - 344 ns
+     - 53.577
+     - 2.077
+     - 0.802
+     - 0.538
+     - 0.737
+
+So ``dar_desc`` is idle in hits as after them, and its 28.5 mW beyond the
+allowance is about 23 mW of SRAM clock edges in every phase, 2.1 mW of standard
+cells when idle and 4.5 mW in the warm-up.
+
+Causes, ranked
+--------------
+
+Per block, with the lane counted four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Block share of the checked state
+     - Change
+   * - SRAM clock pins on the free-running clock
+     - 34.5 mW (22.98 in ``dar_desc``, 2.87 in each lane), an estimate that
+       rests on the fakeram model
+     - gate each SRAM by its chip enable
+   * - Registers clocked with nothing to load: the 286 write registers of
+       ``dar_lane_fill``
+     - about 4 mW (0.392 mW registers and most of 0.661 mW of ``u_fill``'s
+       tree, per lane)
+     - gate them by the load condition of ``write``
+   * - Registers clocked with nothing to load in ``dar_desc_lookup`` and the
+       top (counters, heap base copy, read addresses, slot numbers)
+     - 0.344 mW registers in ``dar_desc`` with their leaves; the top's own
+       figures are read from its run below
+     - gate each by its existing load condition
+   * - Logic behind SRAM read data that the bench's SRAM model inverts on
+       every idle edge
+     - part of ``dar_desc``'s ``u_table`` logic (0.554 mW) and of the lanes'
+       ``u_read`` logic (0.184 mW)
+     - none of its own: an SRAM that is not clocked holds its read data. This
+       part of the saving rests on the simulation model.
+   * - Clock tree buffers and their sizes
+     - 2.27 mW per lane, 1.07 in ``dar_desc``, almost all ``BUFx12``
+     - not changed in this build
+   * - Hold and repair buffers
+     - 0.43 mW per lane, 0.39 in ``dar_desc``
+     - not changed
+   * - Wide buses that toggle without a valid: fill bus feed-through and
+       ports, AXI read data, SRAM inputs
+     - port buffers 0.108 mW per lane
+     - not changed
+
+The SRAM gates are predicted to save the clock pin power of every idle cycle,
+and the fill gates about 1.0 mW per lane. Together with the smaller gates that
+is well over 10% of the standard cells (about 32 mW in the block), so the clock
+tree and the buffers were left as they are for this build.
