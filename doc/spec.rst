@@ -1257,11 +1257,13 @@ uses it outside the qualifier.
        them, so the locked bench, which fails on any later use, still checks
        this.
    * - ``dar_lane_fill`` write registers (286 per lane)
-     - ``fill_valid`` and ``fill_target[4]``, the next state of ``write``
+     - ``fill_valid``
      - Slot, beat, data and header are read only while ``write`` is set: the
        table SRAM's write port and address, the slot tags' ``write_here``, the
        header gates and ``failed`` under ``last_beat``. ``write`` is set only in
-       the cycle after a load, which an assertion in the module checks.
+       the cycle after a fill beat, which an assertion in the module checks.
+       The target decode stays out of the enable, because the fill inputs'
+       budget leaves the gate's setup no room for it.
    * - ``dar_desc_lookup`` context handles and ways, LRU bits
      - ``miss``; reset, ``hit`` or ``miss``
      - No qualifier: they change only in those cycles.
@@ -1279,11 +1281,14 @@ clock pin off the tree and hangs it on the nearest ungated leaf, which would
 undo the gate. In the lowpower state the gate in front of each SRAM is taken
 off instead (``flow/tcl/cts_prepare_gated.tcl``). After the tree is built,
 ``flow/tcl/cts_gated.tcl`` measures the arrival that the released step would
-give the SRAM, places the gate beside the SRAM's clock pin, and hangs it on the
+give the SRAM and hangs the gate, where the placer put it, on the
 net of the leaf's path to the root, with the gate size, that brings the SRAM's
-arrival nearest that goal at SS and FF. The SRAM then meets its inputs and
-outputs as in the released levels, and the hold repair at its inputs stays as
-it was. The released steps follow unchanged, so each partition's insertion
+arrival nearest that goal at SS and FF. An SRAM that the released step clocks
+through a buffer of its own keeps that buffer in front of its gate, so that the
+long clock wire has the same driver. The SRAM's inputs and outputs are then
+timed against about the clock of the released levels, so that their hold repair
+stays as it was, and ``cts_gated.txt`` in the level's reports gives each goal
+and arrival. The released steps follow unchanged, so each partition's insertion
 delay is padded to the same targets.
 
 Sizes and results
