@@ -517,3 +517,77 @@ status names the run that shows it.
        1.1's commit, every stamped stage's inputs equal release 1.1's, and the
        start's 76,993 cells, places and 18,904 nets' connections and wiring
        equal release 1.1's final top
+
+Power review
+------------
+
+The plan for the lowpower state (``doc/spec.rst``, lowpower state) was worked
+through against the sign-off command's power check, the released clock tree
+steps, the block's targets and the locked bench. Each case below has a fix, and
+the status names the run or check that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - PW-1
+     - The SRAM allowance is added to each SRAM's Liberty power, which charges
+       every clock edge, and the released tree step hangs every SRAM ``clk``
+       pin on an ungated leaf. A gate in the SRAM wrapper would be undone, and
+       the standard cells alone would have to give 32% of their power.
+     - high
+     - The lowpower levels have a tree step of their own
+       (``flow/tcl/cts_prepare_gated.tcl``, ``flow/tcl/cts_gated.tcl``), which
+       takes the gate off the tree instead of the SRAM pin and hangs it at the
+       released SRAM arrival.
+     - ``cts_gated.txt`` of each lowpower level, and its ``power`` check
+     - fixed in the flow; the routed figures are in
+       ``runs/2026-12-23-lowpower.rst``
+   * - PW-2
+     - A rebuilt top tree moves the block's clock latency ``T`` (461.7 / 283.2
+       ps in release 1.0, 468.1 / 287.6 ps in 1.1), and the port budgets count
+       from it. Frozen pins and outline alone do not keep the SoC's
+       integration.
+     - high
+     - ``make check-targets-lowpower`` holds ``T`` of the lowpower top within
+       ±10 ps of 468.1 / 287.6 ps, and the partitions' insertion delays to
+       their targets.
+     - ``make check-targets-lowpower``; ``check-targets-lowpower-negative``
+       fails a ``T`` of 100 ps
+     - check in place; the lowpower top is not built yet
+   * - PW-3
+     - Power goals set from predicted savings fail ``goals`` on any level that
+       falls short while the block meets its target, and a listed miss cannot
+       pass ``--release``.
+     - medium
+     - Each lowpower configuration's ``[[goal]]`` is the checked state's own
+       figure (``power_mw`` and ``power_mw - macro_power_mw``), a limit that is
+       never raised. The 90% of the standard cells is held over the block by
+       ``make check-targets-lowpower``. The predictions stay in the run record.
+     - ``signoff/dar_*_lowpower.toml``, ``make check-targets-lowpower``
+     - fixed
+   * - PW-4
+     - The top's reach rule needs about 24 clusters, 2.03% of its cell area, so
+       a 1 to 1.5% share for the top contradicts it.
+     - low
+     - The lowpower top takes the top's released spare settings (1.3% or what
+       the 25 µm reach needs), and the partitions theirs.
+     - ``flow/dar_top_lowpower/config.mk``, ``spares.txt`` of each level
+     - fixed in the settings; the lowpower top is not built yet
+   * - PW-5
+     - A module-port proof with free inputs fails every register gated by its
+       valid, such as ``dar_lane_fill``'s ``write_data`` while ``fill_valid``
+       is 0, though no reader sees the held value.
+     - medium
+     - The proofs compare such an output only under its qualifier (``write``
+       for the fill registers, an access at the last edge for SRAM read data),
+       and an assertion in ``dar_lane_fill`` holds that ``write`` follows a
+       load.
+     - ``make lowpower-equiv`` and ``make lowpower-equiv-negative``
+     - see the run record for each proof's result

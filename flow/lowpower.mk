@@ -36,7 +36,8 @@ CTS_GATED = PRE_CTS_TCL=$(FLOW_DIR)/tcl/cts_prepare_gated.tcl POST_CTS_TCL=$(FLO
 CTS_GATED_TCL = $(addprefix $(FLOW_DIR)/tcl/,cts_prepare_gated.tcl cts_gated.tcl)
 
 # Settings that flow.mk gives the final lane and the released levels, for the lowpower levels
-CTS_LEVEL_dar_lane_lowpower = $(CTS_GATED) CTS_GATED_NEXT=$(FLOW_DIR)/tcl/cts_reach.tcl
+CTS_LEVEL_dar_lane_lowpower = $(CTS_GATED) CTS_GATED_NEXT=$(FLOW_DIR)/tcl/cts_reach.tcl \
+	CTS_GATED_BRANCHES=u_fill.u_load_gate.u_icg
 CTS_EXTRA_dar_lane_lowpower = $(CTS_GATED_TCL) $(FLOW_DIR)/tcl/cts_reach.tcl
 GRT_LEVEL_dar_lane_lowpower = POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_hold_gated.tcl GRT_HOLD_MARGIN_PS=15 \
 	GRT_HOLD_SETUP_PS=20

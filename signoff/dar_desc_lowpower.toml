@@ -94,3 +94,13 @@ model = ["tb/macros/fakeram_256x128.sv"]
 [frozen]
 start = "build/flow/results/asap7/dar_desc/base/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
+
+# Limits, not predictions: the checked state's dar_desc, from its sign-off run
+[[goal]]
+figure = "power_mw"
+max = 54.51
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 3.0915

@@ -17,3 +17,13 @@ reason = "A lane forwards target fields 1 to 3 as 0 to 2, so the last field it f
 [frozen]
 start = "build/flow/results/asap7/dar_lane/base/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
+
+# Limits, not predictions: the checked state's final lane, from its sign-off run
+[[goal]]
+figure = "power_mw"
+max = 13.55
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 6.2505

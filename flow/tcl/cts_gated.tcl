@@ -111,6 +111,7 @@ set clock_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set tolerance $::env(CTS_GATED_TOLERANCE)
 set lines {}
 set worst 0.0
+set far {}
 foreach pair $::flow_gated_srams {
   lassign $pair sram_clk gate_clk
   set sram [$sram_clk getInst]
@@ -169,8 +170,9 @@ foreach pair $::flow_gated_srams {
     $buffer rename $name
     $net rename ${name}_clk
     $gate_clk connect $net
-    set hang [$buffer findITerm A]
-    $hang disconnect
+    [$buffer findITerm A] disconnect
+    lappend far [list $sram $gate $buffer $pin_name $goal_slow $goal_fast $parent $how]
+    continue
   }
 
   # Measure each gate size on the goal's own net, and each net of the path in one timing update
@@ -234,8 +236,180 @@ foreach pair $::flow_gated_srams {
   puts "cts: $line"
   lappend lines $line
 }
+# Trim a gate's threshold voltage where that brings both corners nearer its goal
+proc gated_trim {gate pin_name goal_slow goal_fast tolerance} {
+  lassign [gated_arrival $pin_name] slow fast
+  set error [expr {max(abs($slow - $goal_slow), abs($fast - $goal_fast))}]
+  foreach flavour {R SL} {
+    if {$error <= $tolerance} {
+      break
+    }
+    set old [$gate getMaster]
+    regsub {_[A-Z]+$} [$old getName] "_$flavour" trial_name
+    $gate swapMaster [[ord::get_db] findMaster $trial_name]
+    lassign [gated_arrival $pin_name] trial_slow trial_fast
+    set trial_error [expr {max(abs($trial_slow - $goal_slow), abs($trial_fast - $goal_fast))}]
+    if {$trial_error < $error} {
+      lassign [list $trial_slow $trial_fast $trial_error] slow fast error
+    } else {
+      $gate swapMaster $old
+    }
+  }
+  return [list $slow $fast $error]
+}
+
+# Feed the far SRAMs' buffers from one trunk buffer of their own
+# Hung one by one on the root's delay chain, their eight long wires slowed the chain, and the first lowpower
+# dar_desc read 367.9 ps of insertion at global route against its 320 ps target. The trunk puts one buffer input
+# on the chain; its tap is the net of the first SRAM's path that brings the SRAMs nearest their goals, and each
+# SRAM then takes the gate size and threshold voltage that bring it nearest its own.
+if {[llength $far]} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    lassign [[lindex $entry 2] getLocation] buffer_x buffer_y
+    incr sum_x $buffer_x
+    incr sum_y $buffer_y
+  }
+  set trunk [odb::dbInst_create $block $clock_buffer clkbuf_sram_trunk]
+  set trunk_net [odb::dbNet_create $block clkbuf_sram_trunk_clk]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm Y] connect $trunk_net
+  $trunk setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $trunk setPlacementStatus PLACED
+  set middle [lindex $::env(CTS_GATED_SIZES) [expr {[llength $::env(CTS_GATED_SIZES)] / 2}]]
+  foreach entry $far {
+    [[lindex $entry 2] findITerm A] connect $trunk_net
+    [lindex $entry 1] swapMaster [[ord::get_db] findMaster $middle]
+  }
+  set taps [gated_path_up [lindex [lindex $far 0] 6]]
+  set chosen ""
+  set chosen_error 1e12
+  foreach net [lrange $taps 0 4] {
+    [$trunk findITerm A] connect $net
+    estimate_parasitics -placement
+    set error 0.0
+    foreach entry $far {
+      lassign $entry sram gate buffer pin_name goal_slow goal_fast
+      set arrival [clock_pin_arrival $pin_name]
+      set error [expr {max($error, abs([dict get $arrival slow] - $goal_slow),
+        abs([dict get $arrival fast] - $goal_fast))}]
+    }
+    [$trunk findITerm A] disconnect
+    puts [format "cts: SRAM trunk on %s: worst %.1f ps off the goals with %s gates" [$net getName] $error $middle]
+    if {$error < $chosen_error} {
+      set chosen $net
+      set chosen_error $error
+    }
+  }
+  [$trunk findITerm A] connect $chosen
+  foreach entry $far {
+    lassign $entry sram gate buffer pin_name goal_slow goal_fast parent how
+    set best_size ""
+    set best_error 1e12
+    foreach size $::env(CTS_GATED_SIZES) {
+      $gate swapMaster [[ord::get_db] findMaster $size]
+      lassign [gated_arrival $pin_name] slow fast
+      set error [expr {max(abs($slow - $goal_slow), abs($fast - $goal_fast))}]
+      if {$error < $best_error} {
+        set best_size $size
+        set best_error $error
+      }
+    }
+    $gate swapMaster [[ord::get_db] findMaster $best_size]
+    lassign [gated_trim $gate $pin_name $goal_slow $goal_fast $tolerance] slow fast error
+    set worst [expr {max($worst, $error)}]
+    set line [format "%s gate %s (%s) behind %s on the trunk on %s: goal %.1f / %.1f ps (released: %s), arrival %.1f / %.1f ps, off by %.1f ps" \
+      [$sram getName] [$gate getName] [[$gate getMaster] getName] [$buffer getName] [$chosen getName] \
+      $goal_slow $goal_fast $how $slow $fast $error]
+    puts "cts: $line"
+    lappend lines $line
+  }
+}
+
+# Registers behind a gate, through buffers and inverters
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend registers "[$inst getName]/CLK"
+      } elseif {[regexp {^(BUF|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        # The tree builder's dummy loads have no output net
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+proc gated_mean {pins} {
+  estimate_parasitics -placement
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    set arrival [clock_pin_arrival $pin]
+    set slow [expr {$slow + [dict get $arrival slow]}]
+    set fast [expr {$fast + [dict get $arrival fast]}]
+  }
+  return [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
+}
+
+# Hang each gate of CTS_GATED_BRANCHES where its registers arrive with the ungated registers
+# A gate on a leaf clocks its registers one gate and one subtree after the ungated leaves. The lane's fill write
+# registers take the fill inputs with 12 ps of minimum input delay, and that late clock cost 214 hold buffers at
+# the fill pins, whose global route then overflowed.
+set ungated_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF)} $master] && [dict exists $leaves [[$inst findITerm CLK] getNet]] &&
+      [dict get $leaves [[$inst findITerm CLK] getNet]]} {
+    lappend ungated_pins "[$inst getName]/CLK"
+  }
+}
+if {[info exists ::env(CTS_GATED_BRANCHES)] && [llength $::env(CTS_GATED_BRANCHES)]} {
+  lassign [gated_mean $ungated_pins] goal_slow goal_fast
+  foreach name $::env(CTS_GATED_BRANCHES) {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+      utl::error FLOW 944 "no clock gate $name"
+    }
+    set gate_clk [$gate findITerm CLK]
+    set pins [gated_registers $gate]
+    set path [gated_path_up [$gate_clk getNet]]
+    set chosen ""
+    set chosen_error 1e12
+    foreach net [lrange $path 0 3] {
+      $gate_clk disconnect
+      $gate_clk connect $net
+      lassign [gated_mean $pins] slow fast
+      set error [expr {max(abs($slow - $goal_slow), abs($fast - $goal_fast))}]
+      puts [format "cts: %s on %s: %d registers at %.1f / %.1f ps against %.1f / %.1f" $name [$net getName] \
+        [llength $pins] $slow $fast $goal_slow $goal_fast]
+      if {$error < $chosen_error} {
+        set chosen $net
+        set chosen_error $error
+        set chosen_arrival [list $slow $fast]
+      }
+    }
+    $gate_clk disconnect
+    $gate_clk connect $chosen
+    set line [format "%s (%d registers) on %s: mean %.1f / %.1f ps against the ungated registers' %.1f / %.1f ps" \
+      $name [llength $pins] [$chosen getName] {*}$chosen_arrival $goal_slow $goal_fast]
+    puts "cts: $line"
+    lappend lines $line
+  }
+}
+
 set report [open $::env(REPORTS_DIR)/cts_gated.txt w]
-puts $report "Gated SRAM clocks against the released tree's arrival, slow / fast, before the insertion padding"
+puts $report "Gated SRAM clocks against the released tree's arrival, gated branches against the ungated registers, slow / fast, before the insertion padding"
 foreach line $lines {
   puts $report $line
 }
