@@ -6,8 +6,11 @@ the power breakdown of the checked state, the changes that it justifies, and
 the first builds of the lowpower levels. The checked state was rebuilt from
 ``55589c2`` (whose stage inputs are release 1.2's, ``c61449a``) in an empty
 build folder with ``make -j3 signoff-dar_top_checked SIGNOFF_JOBS=4``, and its
-sign-off runs repeat release 1.2's figures: ``dar_desc`` 54.507 mW and the final
-lane 13.551 mW, as in ``runs/signoff.csv``.
+sign-off runs repeat release 1.2's figures: ``dar_desc`` 54.507 mW, the final
+lane 13.551 mW and the checked top 112.773 mW, as in ``runs/signoff.csv``. All
+three gave SIGNOFF PASS (the checked top 31 passed, DRC and LVS included). The
+standard cells of the block sum to 4 x 6.250 + 3.091 + 4.061 = 32.154 mW, so
+the lowpower state must reach 28.939 mW or less.
 
 Where the power goes in the checked state
 -----------------------------------------
@@ -45,6 +48,14 @@ takes the unit of the first named cell that it drives.
      - 0.883
      - 1.134
      - 24.892 / 2.540 / 1.074
+   * - ``dar_top`` checked, own cells (partitions as macros)
+     - 112.773
+     - 108.712 (the partitions' own runs)
+     - 4.061
+     - 1.692
+     - 1.626
+     - 0.743
+     - 2.924 / 1.115 / 0.023
 
 .. list-table:: Standard cells by kind, ``dar_lane`` final (mW)
    :header-rows: 1
@@ -96,6 +107,13 @@ By unit, the lane's standard cells are ``u_pixel`` 1.696 mW, ``u_fill`` 1.163
 registers only 137 are on the free-running clock in the final RTL, besides the
 286 write registers of ``dar_lane_fill``, which load on every edge. Those 286
 draw 0.392 mW themselves, and most of ``u_fill``'s tree share clocks them.
+
+The top's own standard cells by unit: ``u_miss`` 1.323 mW (registers 0.727,
+tree 0.538), ``u_axi`` 1.182, ``u_cdc`` 0.452, port buffers and unnamed 0.396,
+``u_fill`` 0.266 and ``u_counters`` 0.194. Its 1,060 registers on the
+free-running ``clk`` include 128 counter bits that change only on an event, the
+43-bit heap base copy, the two 46-bit read address registers and 128 slot
+number bits, 388 registers that draw 0.515 mW themselves.
 
 ``dar_desc``'s standard cells by kind: clock tree 1.072 mW (247 ``BUFx12``
 cells draw 1.023 of it), registers 0.883, logic 0.721, repair buffers 0.359,
@@ -174,8 +192,8 @@ Per block, with the lane counted four times.
      - gate them by the load condition of ``write``
    * - Registers clocked with nothing to load in ``dar_desc_lookup`` and the
        top (counters, heap base copy, read addresses, slot numbers)
-     - 0.344 mW registers in ``dar_desc`` with their leaves; the top's own
-       figures are read from its run below
+     - 0.344 mW registers in ``dar_desc`` and 0.515 mW in the top, with
+       their share of the leaves
      - gate each by its existing load condition
    * - Logic behind SRAM read data that the bench's SRAM model inverts on
        every idle edge
@@ -198,3 +216,99 @@ The SRAM gates are predicted to save the clock pin power of every idle cycle,
 and the fill gates about 1.0 mW per lane. Together with the smaller gates that
 is well over 10% of the standard cells (about 32 mW in the block), so the clock
 tree and the buffers were left as they are for this build.
+
+First builds of the lowpower partitions
+---------------------------------------
+
+The lowpower lane and ``dar_desc`` were built from synthesis in the same build
+folder (``make lplane-route``, ``make lpdesc-route``), each attempt from the
+stage that its change touched. Neither reached detailed routing with the tree
+step as it stood, and each attempt below changed the cause that the one before
+showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Level
+     - Tree step
+     - Result
+     - Cause and next change
+   * - 1
+     - both
+     - gate moved beside the SRAM pin, ``ICGx1``, hung on the leaf's path
+     - stopped in the tree step
+     - An ``ICGx1`` drives the SRAM's 25 fF clock pin about 100 ps slower
+       than the released ``BUFx12``, so no net of the path reached the goal
+       (``dar_desc``'s ``u_data0``: 370.4 ps on the released buffer's own net
+       against a goal of 264.7 ps). Gate sizes ``ICGx2`` to ``ICGx5`` are now
+       tried, each measured once and then predicted on every net.
+   * - 2
+     - lane
+     - sizes tried, gate beside the pin
+     - gate 3.2 ps off its goal; global route stopped with GRT-0232 after the
+       hold repair
+     - The gate sat in the SRAM's pin column. It now stays where the placer
+       put it.
+   * - 2
+     - ``dar_desc``
+     - sizes tried, gate beside the pin, hung near the root
+     - gates 4.0 to 10.8 ps off; at global route hold -24.7 ps at FF on
+       ``u_store2``'s inputs (RSZ-0064), insertion 357.3 / 222.1 ps against
+       the base run's 331.2 / 198.6
+     - The gates drove unbuffered wires from the root's delay chain. The
+       released buffer is now kept in front of each far SRAM's gate.
+   * - 3
+     - lane
+     - fill gate enabled by ``fill_valid & fill_target[4]``
+     - setup -19.1 ps at ``u_fill.u_load_gate.u_icg/ENA`` at global route,
+       and the final lane's hold step stopped on a cell it could not find by
+       name
+     - The fill inputs' budget leaves the gate no room for the target decode,
+       so the gate now takes ``fill_valid`` alone (the bench passes on it).
+       The hold step has a copy for the lowpower lane that finds a removed
+       cell as the driver of its endpoint's net
+       (``flow/tcl/grt_hold_gated.tcl``).
+   * - 3
+     - ``dar_desc``
+     - released buffer kept in front of each gate, each hung on its own
+     - gates 3.8 to 17.8 ps off; at global route hold -28.2 ps at FF,
+       insertion 367.9 / 231.0 ps against a 320 / 199 ps target
+     - Eight long wires hung on the root's delay chain slowed it. The far
+       SRAMs' buffers now hang on one trunk buffer.
+   * - 4
+     - lane
+     - as 3, fill gate ``fill_valid``
+     - 214 hold buffers at global route (121 in the final lane), then GRT-0232
+       at the fill and SRAM pin columns; run again with the branch measure
+       below, which kept the gate on its leaf, the same 214 buffers and clock
+       nets losing their rules to congestion, and it was stopped
+     - The fill registers came 30 ps ahead of the ungated ones on their gate's
+       leaf (320.4 against 350.8 ps at SS), and they launch the table SRAM's
+       write data, whose inputs need about 50 ps of hold. A gated branch that
+       is early now gets delay cells in front of its gate.
+   * - 4
+     - ``dar_desc``
+     - trunk searched over five nets of the chain
+     - the best of them left the SRAMs 69.4 ps late
+     - The trunk, the SRAM's buffer and the gate are about three stages
+       slower than the released buffer, 21.5 ps a net of the chain. The tap
+       is now searched over the whole chain.
+   * - 5
+     - lane
+     - as 4, with the fill gate's branch measured against the ungated
+       registers and delayed by one delay cell (347.1 against 350.8 ps at SS)
+     - the tree step's hold repair worked on the fill inputs
+       (``u_fill.write_header[0]/D`` at -12.1 ps, then ``write_data``) for
+       over 600 iterations; see below for how it ended
+     - The fill registers take the fill inputs with 12 ps of minimum input
+       delay, and on the final lane's ungated leaves they had 4.8 ps of hold
+       after 121 hold buffers, so neither an early nor an aligned gated branch
+       leaves both their inputs and the table SRAM's inputs as they were.
+   * - 5
+     - ``dar_desc``
+     - one trunk, tap searched over the whole chain
+     - trunk on ``delaynet_14_clk``; data and store SRAMs 2 to 20 ps off,
+       both tag SRAMs 33 ps late
+     - One trunk cannot serve goals from 309 to 389 ps. The SRAMs need a trunk
+       for each group of goals, or delay cells of their own.

@@ -1,6 +1,8 @@
 """Block targets outside sign-off"""
 
 import argparse
+import json
+import math
 import os
 import re
 import sys
@@ -19,8 +21,15 @@ SUMMARY_HEADER = re.compile(r"^(\S+) (\S+) after (\w+)")
 SUMMARY_CLOCK = re.compile(r"^clk (\w+): (\d+) registers, insertion mean (-?[\d.]+) ps", re.M)
 SPARE_NAME = spares_used.SPARE_NAME
 LANES = floorplan.LANES
+REVISIONS = ("base", "final", "checked", "lowpower")
 
 results = []
+
+
+def level_labels(revision):
+    if revision == "lowpower":
+        return ["dar_lane-lowpower", "dar_desc-lowpower", "dar_top-lowpower"]
+    return ["dar_lane-base", "dar_lane-final", "dar_desc", f"dar_top-{revision}"]
 
 
 def progress(text):
@@ -132,8 +141,15 @@ class Level:
         return f"not measured, no database at {self.path}"
 
 
-def check_utilization(levels, targets):
-    for label, goal in targets["utilization"].items():
+def check_utilization(levels, targets, revision):
+    goals = targets.get("utilization", {})
+    elsewhere = {label for other in REVISIONS if other != revision for label in level_labels(other)} - set(levels)
+    for label in levels:
+        if not label.startswith("dar_top") and label not in goals:
+            record("utilization", False, label, f"not measured, no [utilization.{label}] in the targets")
+    for label, goal in goals.items():
+        if label in elsewhere:
+            continue
         low, high = goal["window"]
         limits = f"target {100 * goal['target']:.0f}%, window {100 * low:.0f}% to {100 * high:.0f}%"
         level = levels.get(label)
@@ -344,17 +360,17 @@ def check_counts(block_levels, targets):
         record("srams", False, "block", f"not measured, target exactly {expected['total']}")
 
 
-def check_insertion(design, prefix, summaries, targets):
-    key, tolerance_key = f"{prefix}_insertion_ps", f"{prefix}_insertion_tolerance_ps"
+def check_insertion(design, key, summaries, targets, check="insertion"):
+    tolerance_key = key.removesuffix("_ps") + "_tolerance_ps"
     if key not in targets or tolerance_key not in targets:
-        record("insertion", False, design, f"not measured, no {key} or {tolerance_key} in the targets")
+        record(check, False, design, f"not measured, no {key} or {tolerance_key} in the targets")
         return
     goal = targets[key]
     tolerance = targets[tolerance_key]
     for label, path in summaries.items():
         if not path or not os.path.exists(path):
             for corner, value in goal.items():
-                record("insertion", False, f"{label} {corner}",
+                record(check, False, f"{label} {corner}",
                        f"not measured, no summary at {path}, target {value} +/- {tolerance} ps")
             continue
         text = open(path).read()
@@ -365,7 +381,7 @@ def check_insertion(design, prefix, summaries, targets):
         for corner, value in goal.items():
             limits = f"target {value} +/- {tolerance} ps"
             if corner not in found:
-                record("insertion", False, f"{label} {corner}",
+                record(check, False, f"{label} {corner}",
                        f"not measured, no clk {corner} line in {path}, {limits}")
                 continue
             # Fail a summary from before routing, because only the routed tree is held to the target
@@ -374,8 +390,87 @@ def check_insertion(design, prefix, summaries, targets):
             within = abs(mean - value) <= tolerance
             note = "" if routed else f", not the routed {design} ({found_design} after {stage})"
             short = f"{mean:.1f} ps" + (f" against {value} ps" if routed else f" after {stage}")
-            record("insertion", within and routed, f"{label} {corner}",
+            record(check, within and routed, f"{label} {corner}",
                    f"mean {mean:.1f} ps ({mean - value:+.1f} ps), {limits}{note}", short)
+
+
+def positive(value):
+    return isinstance(value, (int, float)) and not isinstance(value, bool) and value > 0
+
+
+def read_power(path):
+    """power_mw and macro_power_mw of one sign-off run, or the reason that they cannot be read."""
+    if not path or not os.path.isfile(path):
+        return None, f"no sign-off report at {path}"
+    try:
+        with open(path) as source:
+            report = json.load(source)
+    except (OSError, ValueError) as error:
+        return None, f"{path} is not readable: {error}"
+    figures = report.get("figures") if isinstance(report, dict) else None
+    if not isinstance(figures, dict):
+        return None, f"{path} holds no figures"
+    found = {}
+    for name in ("power_mw", "macro_power_mw"):
+        value = figures.get(name)
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+            return None, f"no {name} in {path}"
+        found[name] = float(value)
+    found["verdict"] = report.get("verdict", "unknown")
+    found["top"] = report.get("top")
+    return found, None
+
+
+def check_power(runs, targets):
+    """Standard-cell power of each level and of the block against the checked state's."""
+    goal = targets.get("power", {})
+    checked = goal.get("checked_cell_mw", {})
+    limit = goal.get("max_ratio")
+    measured = {}
+    for label, design, count, path in runs:
+        figures, fault = read_power(path)
+        if figures is None:
+            record("power", False, label, f"not measured, {fault}")
+            continue
+        if figures["top"] not in (None, design):
+            record("power", False, label, f"not measured, {path} is a run of {figures['top']}, not {design}")
+            continue
+        cell = figures["power_mw"] - figures["macro_power_mw"]
+        if cell <= 0:
+            record("power", False, label,
+                   f"not measured, power_mw {figures['power_mw']:.4f} less macro_power_mw "
+                   f"{figures['macro_power_mw']:.4f} leaves {cell:.4f} mW in {path}")
+            continue
+        measured[label] = (cell, figures["power_mw"], count)
+        before = checked.get(design)
+        against = f", checked state {before:.4f} mW ({100 * (cell / before - 1):+.1f}%)" if positive(before) else ""
+        record("power", True, label,
+               f"standard cells {cell:.4f} mW (power_mw {figures['power_mw']:.4f} less macro_power_mw "
+               f"{figures['macro_power_mw']:.4f}){against}, sign-off verdict {figures['verdict']}")
+        progress(f"{label}: standard cells {cell:.4f} mW, power_mw {figures['power_mw']:.4f}")
+
+    # Sum the block, lane four times, against the checked state's sum
+    names = [f"checked_cell_mw.{design}" for _, design, _, _ in runs if not positive(checked.get(design))]
+    if not positive(limit):
+        names.append("max_ratio")
+    if names:
+        record("power", False, "block", f"not measured, the targets lack [power] {', '.join(names)} above 0")
+        return
+    before = sum(checked[design] * count for _, design, count, _ in runs)
+    limits = f"at most {100 * limit:.0f}% of the checked state's {before:.4f} mW"
+    unread = [label for label, _, _, _ in runs if label not in measured]
+    if unread:
+        record("power", False, "block", f"not measured without {', '.join(unread)}, {limits}")
+        return
+    total = sum(cell * count for cell, _, count in measured.values())
+    parts = " + ".join(f"{count} x {cell:.4f} {label}" if count > 1 else f"{cell:.4f} {label}"
+                       for label, (cell, _, count) in measured.items())
+    top_label = runs[-1][0]
+    ratio = total / before
+    record("power", ratio <= limit, "block",
+           f"standard cells {total:.4f} mW ({parts}), {100 * ratio:.2f}% of the checked state's {before:.4f} mW, "
+           f"at most {100 * limit:.0f}%; block power_mw {measured[top_label][1]:.4f} mW ({top_label})",
+           f"standard cells {100 * ratio:.2f}% of the checked state against {100 * limit:.0f}%")
 
 
 def pending_rows():
@@ -394,14 +489,22 @@ def main():
     parser.add_argument("--lane-final", help="routed dar_lane final database")
     parser.add_argument("--desc", help="routed dar_desc database")
     parser.add_argument("--top", help="routed dar_top database")
-    parser.add_argument("--revision", choices=["base", "final", "checked"], default="base",
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
                         help="revision of the top; its lane, counted four times in the block, is the final lane "
-                             "in the checked top")
+                             "in the checked top and the lowpower lane in the lowpower top")
     parser.add_argument("--spares-used", help="spares_used.txt of a metal-only change in the top, whose spares "
                                               "count as design cells")
     parser.add_argument("--lane-base-summary", help="final_summary.txt of the routed base lane")
     parser.add_argument("--lane-final-summary", help="final_summary.txt of the routed final lane")
     parser.add_argument("--desc-summary", help="final_summary.txt of the routed dar_desc")
+    parser.add_argument("--lane-lowpower", help="routed dar_lane lowpower database")
+    parser.add_argument("--desc-lowpower", help="routed dar_desc lowpower database")
+    parser.add_argument("--lane-lowpower-summary", help="final_summary.txt of the routed lowpower lane")
+    parser.add_argument("--desc-lowpower-summary", help="final_summary.txt of the routed lowpower dar_desc")
+    parser.add_argument("--top-summary", help="final_summary.txt of the routed top, for the block clock latency")
+    parser.add_argument("--lane-signoff", help="report.json of the lowpower lane's sign-off run")
+    parser.add_argument("--desc-signoff", help="report.json of the lowpower dar_desc's sign-off run")
+    parser.add_argument("--top-signoff", help="report.json of the lowpower top's sign-off run")
     parser.add_argument("--report", required=True, help="report to write")
     args = parser.parse_args()
 
@@ -431,19 +534,42 @@ def main():
         used = {}
         used_faults.append("no list of used spares named for the checked top")
         progress(f"FAIL {used_faults[0]}")
+    lowpower = args.revision == "lowpower"
     lane_revision = "final" if args.revision == "checked" else args.revision
-    levels = {
-        "dar_lane-base": Level("dar_lane-base", args.lane_base),
-        "dar_lane-final": Level("dar_lane-final", args.lane_final),
-        "dar_desc": Level("dar_desc", args.desc),
-        f"dar_top-{args.revision}": Level(f"dar_top-{args.revision}", args.top, used, used_faults),
-    }
-    top = levels[f"dar_top-{args.revision}"]
-    block_levels = [(levels[f"dar_lane-{lane_revision}"], LANES), (levels["dar_desc"], 1), (top, 1)]
+    top_label = f"dar_top-{args.revision}"
+    if lowpower:
+        # Give each level an empty list of used spares, so that all its spares count as free. No lowpower level
+        # has a metal-only change.
+        if used is None:
+            used = {}
+        levels = {
+            "dar_lane-lowpower": Level("dar_lane-lowpower", args.lane_lowpower, {}),
+            "dar_desc-lowpower": Level("dar_desc-lowpower", args.desc_lowpower, {}),
+            top_label: Level(top_label, args.top, used, used_faults),
+        }
+        desc_label = "dar_desc-lowpower"
+        lane_summaries = {"dar_lane-lowpower": args.lane_lowpower_summary}
+        desc_summaries = {"dar_desc-lowpower": args.desc_lowpower_summary}
+    else:
+        levels = {
+            "dar_lane-base": Level("dar_lane-base", args.lane_base),
+            "dar_lane-final": Level("dar_lane-final", args.lane_final),
+            "dar_desc": Level("dar_desc", args.desc),
+            top_label: Level(top_label, args.top, used, used_faults),
+        }
+        desc_label = "dar_desc"
+        lane_summaries = {"dar_lane-base": args.lane_base_summary, "dar_lane-final": args.lane_final_summary}
+        desc_summaries = {"dar_desc": args.desc_summary}
+    top = levels[top_label]
+    lane_label = f"dar_lane-{lane_revision}"
+    block_levels = [(levels[lane_label], LANES), (levels[desc_label], 1), (top, 1)]
+    absent = [label for label, level in levels.items() if level.block is None]
+    if absent:
+        progress(f"FAIL no database for {', '.join(absent)}, so every check that reads one fails")
 
     # Measure each target
     progress("measuring utilization")
-    check_utilization(levels, targets)
+    check_utilization(levels, targets, args.revision)
     progress("measuring channels")
     check_channels(top, targets)
     progress("measuring the SLVT share")
@@ -453,14 +579,22 @@ def main():
     progress("counting cells and SRAMs")
     check_counts(block_levels, targets)
     progress("reading the clock insertion delay of the lane and dar_desc")
-    check_insertion("dar_lane", "lane",
-                    {"dar_lane-base": args.lane_base_summary, "dar_lane-final": args.lane_final_summary}, targets)
-    check_insertion("dar_desc", "desc", {"dar_desc": args.desc_summary}, targets)
+    check_insertion("dar_lane", "lane_insertion_ps", lane_summaries, targets)
+    check_insertion("dar_desc", "desc_insertion_ps", desc_summaries, targets)
+    if lowpower:
+        progress("reading the block clock latency at the top's registers")
+        check_insertion("dar_top", "block_latency_ps", {top_label: args.top_summary}, targets, "latency")
+        progress("reading the standard-cell power of each level's sign-off run")
+        check_power([(lane_label, "dar_lane", LANES, args.lane_signoff),
+                     (desc_label, "dar_desc", 1, args.desc_signoff),
+                     (top_label, "dar_top", 1, args.top_signoff)], targets)
 
     # Fail a check that produced no figure
     titles = {"utilization": "Utilization", "channels": "Channels between partitions",
               "slvt": "SLVT share", "aspect": "Die aspect", "pins": "Pin sides at the top",
               "cells": "Placed cells", "srams": "SRAMs", "insertion": "Clock insertion delay"}
+    if lowpower:
+        titles |= {"latency": "Block clock latency", "power": "Standard-cell power"}
     for check in titles:
         if not any(result[0] == check for result in results):
             record(check, False, check, f"not measured, no {check} entry in {args.targets}")
@@ -469,20 +603,25 @@ def main():
     heading = f"block with the {lane_revision} lane"
     if args.revision == "checked":
         heading += " and the checked top"
+    elif lowpower:
+        heading = "lowpower state with the lowpower lane, dar_desc and top"
     lines = [f"Pennyroyal-DAR targets, {heading}", "", "Databases"]
+    width = max(16, max(len(label) for label in levels) + 1)
     for label, level in levels.items():
         if level.block is None:
-            lines.append(f"  {label:<16}missing: {level.path}")
+            lines.append(f"  {label:<{width}}missing: {level.path}")
         else:
-            lines.append(f"  {label:<16}{level.path} ({level.written}): {level.cells:,} cells counted, "
+            lines.append(f"  {label:<{width}}{level.path} ({level.written}): {level.cells:,} cells counted, "
                          f"{level.taps:,} taps and {level.fillers:,} fillers and decaps left out")
-            lines.append(f"  {'':<16}{level.spare_note}")
+            lines.append(f"  {'':<{width}}{level.spare_note}")
     lines += ["", "Cells are standard cells, with clock, hold and repair buffers and tie cells, and without SRAMs,",
               "partitions, tap cells, fillers and decaps. Spare cells (spare_<cluster>_<kind><index>, tie cells",
               "included) count among them, in the SLVT share and the cell area too, except in the placed-cells row."]
     if args.spares_used:
         lines += [f"The spares that {args.spares_used} lists are the change's cells, counted with the design's",
                   "cells in every row and not as spares."]
+    elif lowpower:
+        lines += ["No level of the lowpower state has a metal-only change, so every spare in it is free."]
     lines.append("")
     notes = {
         "utilization": [
@@ -490,6 +629,12 @@ def main():
             "  and the window applies to it. Core-less-SRAM utilization is cell area over the core less the SRAMs",
             "  alone, and has no window. The cell area includes the spares."],
         "cells": ["  The ratio window applies to the design's cells without spares, which the estimate is for."],
+        "latency": ["  T is the mean arrival at the top's own clk registers, from the routed top's final summary.",
+                    "  The SoC's port budgets count from it."],
+        "power": [
+            "  Standard-cell power is power_mw less macro_power_mw of each level's sign-off run; in the top's run",
+            "  the partitions count as macros. The block sums the lane four times, and only the block's sum is",
+            "  held to the checked state's."],
     }
     for check, title in titles.items():
         lines.append(title)

@@ -5,7 +5,8 @@ TARGETS_FLOW ?= $(TARGETS_ROOT)/build/flow
 TARGETS_OUT ?= $(TARGETS_ROOT)/build/targets
 TARGETS_FILE ?= $(TARGETS_ROOT)/scripts/targets.toml
 
-# Revision of the top. Its lane, counted four times in the block's figures, is the final lane in the checked top.
+# Revision of the top. Its lane, counted four times in the block's figures, is the final lane in the checked top
+# and the lowpower lane in the lowpower top.
 TARGETS_REVISION ?= base
 
 # Routed databases and final summaries
@@ -17,15 +18,36 @@ TARGETS_LANE_BASE_SUMMARY ?= $(TARGETS_FLOW)/reports/asap7/dar_lane/base/final_s
 TARGETS_LANE_FINAL_SUMMARY ?= $(TARGETS_FLOW)/reports/asap7/dar_lane/final/final_summary.txt
 TARGETS_DESC_SUMMARY ?= $(TARGETS_FLOW)/reports/asap7/dar_desc/base/final_summary.txt
 
+# Lowpower state: its own lane and dar_desc, the top's summary for the block clock latency, and each level's
+# sign-off run for its power
+TARGETS_LANE_LOWPOWER_ODB ?= $(TARGETS_FLOW)/results/asap7/dar_lane/lowpower/6_final.odb
+TARGETS_DESC_LOWPOWER_ODB ?= $(TARGETS_FLOW)/results/asap7/dar_desc/lowpower/6_final.odb
+TARGETS_LANE_LOWPOWER_SUMMARY ?= $(TARGETS_FLOW)/reports/asap7/dar_lane/lowpower/final_summary.txt
+TARGETS_DESC_LOWPOWER_SUMMARY ?= $(TARGETS_FLOW)/reports/asap7/dar_desc/lowpower/final_summary.txt
+TARGETS_TOP_SUMMARY ?= $(TARGETS_FLOW)/reports/asap7/dar_top/$(TARGETS_REVISION)/final_summary.txt
+TARGETS_SIGNOFF ?= $(TARGETS_ROOT)/build/signoff
+TARGETS_LANE_LOWPOWER_SIGNOFF ?= $(TARGETS_SIGNOFF)/dar_lane-lowpower/report.json
+TARGETS_DESC_LOWPOWER_SIGNOFF ?= $(TARGETS_SIGNOFF)/dar_desc-lowpower/report.json
+TARGETS_TOP_LOWPOWER_SIGNOFF ?= $(TARGETS_SIGNOFF)/dar_top-lowpower/report.json
+
 # Spares that a metal-only change in the top used, which count as design cells. None unless named.
 TARGETS_SPARES_USED ?=
 TARGETS_CHECKED_SPARES_USED ?= $(TARGETS_FLOW)/objects/asap7/dar_top/checked/eco/spares_used.txt
 
+# Levels of the revision
+targets_release_levels = --lane-base $(TARGETS_LANE_BASE_ODB) --lane-final $(TARGETS_LANE_FINAL_ODB) \
+	--desc $(TARGETS_DESC_ODB) --top $(TARGETS_TOP_ODB) --lane-base-summary $(TARGETS_LANE_BASE_SUMMARY) \
+	--lane-final-summary $(TARGETS_LANE_FINAL_SUMMARY) --desc-summary $(TARGETS_DESC_SUMMARY)
+targets_lowpower_levels = --lane-lowpower $(TARGETS_LANE_LOWPOWER_ODB) --desc-lowpower $(TARGETS_DESC_LOWPOWER_ODB) \
+	--top $(TARGETS_TOP_ODB) --lane-lowpower-summary $(TARGETS_LANE_LOWPOWER_SUMMARY) \
+	--desc-lowpower-summary $(TARGETS_DESC_LOWPOWER_SUMMARY) --top-summary $(TARGETS_TOP_SUMMARY) \
+	--lane-signoff $(TARGETS_LANE_LOWPOWER_SIGNOFF) --desc-signoff $(TARGETS_DESC_LOWPOWER_SIGNOFF) \
+	--top-signoff $(TARGETS_TOP_LOWPOWER_SIGNOFF)
+
 # Check against a targets file: $(1) targets, $(2) report
 check_targets = openroad -python -exit $(TARGETS_ROOT)/scripts/check_targets.py --targets $(1) --report $(2) \
-	--revision $(TARGETS_REVISION) --lane-base $(TARGETS_LANE_BASE_ODB) --lane-final $(TARGETS_LANE_FINAL_ODB) \
-	--desc $(TARGETS_DESC_ODB) --top $(TARGETS_TOP_ODB) --lane-base-summary $(TARGETS_LANE_BASE_SUMMARY) \
-	--lane-final-summary $(TARGETS_LANE_FINAL_SUMMARY) --desc-summary $(TARGETS_DESC_SUMMARY) \
+	--revision $(TARGETS_REVISION) \
+	$(if $(filter lowpower,$(TARGETS_REVISION)),$(targets_lowpower_levels),$(targets_release_levels)) \
 	$(if $(TARGETS_SPARES_USED),--spares-used $(TARGETS_SPARES_USED))
 
 .PHONY: check-targets
@@ -48,8 +70,8 @@ TARGETS_IMPOSSIBLE := \
 
 # Expect a failure on a measured figure: $(1) check, $(2) report line
 targets_expect = @if grep -qE '$(2)' $(TARGETS_NEGATIVE)/report.txt; then \
-		echo "check-targets-negative: $(1) failed, as it must"; \
-	else echo "check-targets-negative: $(1) did not fail on a measured figure"; exit 1; fi
+		echo "$@: $(1) failed, as it must"; \
+	else echo "$@: $(1) did not fail on a measured figure"; exit 1; fi
 
 .PHONY: check-targets-negative
 check-targets-negative:
@@ -96,3 +118,38 @@ check-targets-checked-negative:
 		fi; \
 		echo "check-targets-checked-negative: the check failed on $$case.txt, as it must"; \
 	done
+
+# Lowpower state: four lowpower lanes, the lowpower dar_desc and the lowpower top, with the block clock latency and
+# the standard-cell power beside the other targets
+TARGETS_LOWPOWER_OUT ?= $(TARGETS_ROOT)/build/targets/lowpower
+
+.PHONY: check-targets-lowpower
+check-targets-lowpower:
+	$(MAKE) --no-print-directory TARGETS_REVISION=lowpower TARGETS_OUT=$(TARGETS_LOWPOWER_OUT) check-targets
+
+# The lowpower state against targets that no design meets, the block clock latency and power among them. Its
+# report has a folder of its own, which targets_expect reads as TARGETS_NEGATIVE.
+TARGETS_LOWPOWER_IMPOSSIBLE := $(TARGETS_IMPOSSIBLE) \
+	-e '/^\[utilization.dar_desc-lowpower\]/,/^$$/ s/^window = .*/window = [0.10, 0.20]/' \
+	-e 's/^block_latency_ps = .*/block_latency_ps = { slow = 100.0, fast = 50.0 }/' \
+	-e 's/^max_ratio = .*/max_ratio = 0.10/'
+
+.PHONY: check-targets-lowpower-negative
+check-targets-lowpower-negative: TARGETS_NEGATIVE := $(TARGETS_LOWPOWER_OUT)/negative
+check-targets-lowpower-negative:
+	@mkdir -p $(TARGETS_NEGATIVE)
+	sed $(TARGETS_LOWPOWER_IMPOSSIBLE) $(TARGETS_FILE) > $(TARGETS_NEGATIVE)/targets.toml
+	@if $(MAKE) --no-print-directory TARGETS_REVISION=lowpower TARGETS_FILE=$(TARGETS_NEGATIVE)/targets.toml \
+		TARGETS_OUT=$(TARGETS_NEGATIVE) check-targets > $(TARGETS_NEGATIVE)/check.log 2>&1; then \
+		echo "$@: the check passed targets that no design meets"; exit 1; fi
+	$(call targets_expect,utilization,^  FAIL dar_desc-lowpower: free-core [0-9.]+% .*core-less-SRAM [0-9.]+%)
+	$(call targets_expect,channels,^  FAIL u_[a-z0-9]+ to u_[a-z0-9]+: [0-9.]+ um)
+	$(call targets_expect,slvt,^  FAIL block: [0-9.]+%)
+	$(call targets_expect,aspect,^  FAIL die aspect: [0-9.]+ .[0-9.]+ x [0-9.]+ um)
+	$(call targets_expect,pins,^  FAIL pin sides: [0-9]+ pins by rule)
+	$(call targets_expect,cells,^  FAIL placed cells: [0-9])
+	$(call targets_expect,srams,^  FAIL block: [0-9]+ SRAMs)
+	$(call targets_expect,insertion,^  FAIL dar_lane-lowpower slow: mean)
+	$(call targets_expect,desc insertion,^  FAIL dar_desc-lowpower slow: mean)
+	$(call targets_expect,latency,^  FAIL dar_top-lowpower slow: mean)
+	$(call targets_expect,power,^  FAIL block: standard cells [0-9.]+ mW)

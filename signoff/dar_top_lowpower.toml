@@ -15,3 +15,13 @@ gds = "build/flow/results/asap7/dar_top/lowpower/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/dar_top/base/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
+
+# Limits, not predictions: 10% below the checked block's 112.77 mW, and the checked top's own standard cells
+[[goal]]
+figure = "power_mw"
+max = 101.5
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 4.0613

@@ -261,8 +261,9 @@ proc gated_trim {gate pin_name goal_slow goal_fast tolerance} {
 # Feed the far SRAMs' buffers from one trunk buffer of their own
 # Hung one by one on the root's delay chain, their eight long wires slowed the chain, and the first lowpower
 # dar_desc read 367.9 ps of insertion at global route against its 320 ps target. The trunk puts one buffer input
-# on the chain; its tap is the net of the first SRAM's path that brings the SRAMs nearest their goals, and each
-# SRAM then takes the gate size and threshold voltage that bring it nearest its own.
+# on the chain, as far up the first SRAM's path as brings the SRAMs nearest their goals, since the trunk, the
+# SRAM's buffer and its gate are slower than the released buffer alone. Each SRAM then takes the gate size and
+# threshold voltage that bring it nearest its own goal.
 if {[llength $far]} {
   set sum_x 0
   set sum_y 0
@@ -285,7 +286,7 @@ if {[llength $far]} {
   set taps [gated_path_up [lindex [lindex $far 0] 6]]
   set chosen ""
   set chosen_error 1e12
-  foreach net [lrange $taps 0 4] {
+  foreach net $taps {
     [$trunk findITerm A] connect $net
     estimate_parasitics -placement
     set error 0.0
@@ -401,8 +402,34 @@ if {[info exists ::env(CTS_GATED_BRANCHES)] && [llength $::env(CTS_GATED_BRANCHE
     }
     $gate_clk disconnect
     $gate_clk connect $chosen
-    set line [format "%s (%d registers) on %s: mean %.1f / %.1f ps against the ungated registers' %.1f / %.1f ps" \
-      $name [llength $pins] [$chosen getName] {*}$chosen_arrival $goal_slow $goal_fast]
+
+    # Delay a branch that is still early with delay cells in front of its gate
+    # The lane's fill registers came 30 ps ahead of the ungated ones on their gate's leaf, and the table SRAM's
+    # write data, which they launch, then took about 90 more hold buffers in the SRAM's pin column.
+    set delays 0
+    lassign $chosen_arrival slow fast
+    while {$slow < $goal_slow && $delays < 3} {
+      lassign [clock_location $gate_clk] gate_x gate_y
+      set delay [clock_insert_buffer [$gate_clk getNet] $::env(CTS_DELAY_CELL) \
+        "clkbuf_gated_[incr delays]_[string map {. _ / _ \\ {} [ _ ] _} $name]" $gate_x [expr {$gate_y + 1.0}] \
+        [list $gate_clk]]
+      lassign [gated_mean $pins] trial_slow trial_fast
+      set trial_error [expr {max(abs($trial_slow - $goal_slow), abs($trial_fast - $goal_fast))}]
+      puts [format "cts: %s behind %d delay cells: %.1f / %.1f ps" $name $delays $trial_slow $trial_fast]
+      if {$trial_error >= $chosen_error} {
+        set net [[$delay findITerm Y] getNet]
+        $gate_clk disconnect
+        $gate_clk connect [[$delay findITerm A] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        incr delays -1
+        break
+      }
+      lassign [list $trial_slow $trial_fast $trial_error] slow fast chosen_error
+      set chosen_arrival [list $slow $fast]
+    }
+    set line [format "%s (%d registers) on %s behind %d delay cells: mean %.1f / %.1f ps against the ungated registers' %.1f / %.1f ps" \
+      $name [llength $pins] [$chosen getName] $delays {*}$chosen_arrival $goal_slow $goal_fast]
     puts "cts: $line"
     lappend lines $line
   }
