@@ -298,9 +298,11 @@ showed.
      - lane
      - as 4, with the fill gate's branch measured against the ungated
        registers and delayed by one delay cell (347.1 against 350.8 ps at SS)
-     - the tree step's hold repair worked on the fill inputs
-       (``u_fill.write_header[0]/D`` at -12.1 ps, then ``write_data``) for
-       over 600 iterations; see below for how it ended
+     - the tree step ended at hold -15.3 ps SS and -10.4 ps FF (TNS -171
+       and -177 ps) after the hold repair had worked on the fill inputs
+       (``u_fill.write_header[0]/D``, then ``write_data``) for over 600
+       iterations; global route then lost clock rules to congestion again in
+       the incremental route after its hold repair, and it was stopped
      - The fill registers take the fill inputs with 12 ps of minimum input
        delay, and on the final lane's ungated leaves they had 4.8 ps of hold
        after 121 hold buffers, so neither an early nor an aligned gated branch
@@ -309,6 +311,43 @@ showed.
      - ``dar_desc``
      - one trunk, tap searched over the whole chain
      - trunk on ``delaynet_14_clk``; data and store SRAMs 2 to 20 ps off,
-       both tag SRAMs 33 ps late
+       both tag SRAMs 33 ps late; insertion 325.3 / 198.4 ps after the tree
+       step, but 362.7 / 227.6 ps (registers up to 520 ps) at global route,
+       with setup -21.8 ps and hold -73.3 ps at FF on ``u_build``'s prefix
+       registers; stopped
      - One trunk cannot serve goals from 309 to 389 ps. The SRAMs need a trunk
        for each group of goals, or delay cells of their own.
+
+Where the lowpower partitions stand
+-----------------------------------
+
+No lowpower level is routed, so no power of the lowpower state is measured,
+and nothing of it is signed off. The lowpower top was not started, since it
+needs the lowpower partitions' abstracts. What the attempts show:
+
+- In the lane, the fill registers sit between the fill inputs, whose minimum
+  input delay is 12 ps, and the table SRAM's inputs, which need about 50 ps of
+  hold. Ungated, on the final lane's leaves, they closed with 121 hold buffers
+  at global route. Behind their gate, early or aligned, they took 214 and the
+  fill and SRAM pin columns overflowed. The next attempt should keep the fill
+  registers' clock where it was in the final lane at both corners, for
+  example by placing the gate's subtree on the final lane's leaves, or move
+  the fill bus registers of the write path out of the pin columns.
+- In ``dar_desc``, every way of hanging the SRAM gates near the root changed
+  the register tree's insertion delay after global route by 30 to 45 ps, or
+  left the SRAM inputs short of hold. A tree for the SRAMs of their own, fed
+  from the clock pin's net by delay cells as the root padding is built, would
+  leave the register tree as it was.
+- ``flow/tcl/cts_gated.tcl`` holds the last version of each step. Its report,
+  ``cts_gated.txt``, gives the goal and the arrival of every gate.
+
+No layout picture is committed with this record: no lowpower level was routed,
+and the placed pictures in the build folder are of the first placement, whose
+RTL was changed since.
+
+Functional checks of the lowpower RTL in this session: ``tb/run_bench.sh
+--lowpower`` passed 12 of 12 runs on each version of the patch, and ``make
+ci-function-dar_lane_lowpower``, ``-dar_desc_lowpower`` and ``-dar_top_lowpower``
+passed lock, design, bench (15, 15 and 16 items), coverage and mutants (2 of 2
+each) on the version with the fill gate on ``fill_valid & fill_target[4]``;
+``make ci`` runs them again on the current version.

@@ -603,6 +603,39 @@ blank until a run reaches global or detailed routing.
      - 0
      - 2,141
      - ``2026-12-23-release12.rst``
+   * - 2026-12-23
+     - ``3f0f820``
+     - ``dar_lane`` lowpower
+     - global route, stopped (GRT-0232 after 214 hold buffers)
+     - -
+     - -
+     - -
+     - not routed
+     -
+     -
+     - ``2026-12-23-lowpower.rst``
+   * - 2026-12-23
+     - ``3f0f820``
+     - ``dar_desc`` lowpower
+     - global route
+     - +5.1
+     - 0
+     - -28.2
+     - 0
+     -
+     -
+     - ``2026-12-23-lowpower.rst``
+   * - 2026-12-23
+     - ``fd1f1cd``
+     - ``dar_desc`` lowpower
+     - global route, stopped
+     - -21.8
+     - -21.8
+     - -73.3
+     - 0
+     -
+     -
+     - ``2026-12-23-lowpower.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.
