@@ -590,4 +590,7 @@ the status names the run or check that shows it.
        and an assertion in ``dar_lane_fill`` holds that ``write`` follows a
        load.
      - ``make lowpower-equiv`` and ``make lowpower-equiv-negative``
-     - see the run record for each proof's result
+     - fixed for the SRAM wrappers and ``dar_lane_fill`` (PASS by
+       k-induction, both negatives fail); ``dar_top_miss`` and the wiring in
+       ``dar_desc`` and ``dar_top`` have no proof yet
+       (``runs/2026-12-23-lowpower.rst``)

@@ -351,3 +351,47 @@ ci-function-dar_lane_lowpower``, ``-dar_desc_lowpower`` and ``-dar_top_lowpower`
 passed lock, design, bench (15, 15 and 16 items), coverage and mutants (2 of 2
 each) on the version with the fill gate on ``fill_valid & fill_target[4]``;
 ``make ci`` runs them again on the current version.
+
+Equivalence of the changed modules
+----------------------------------
+
+``scripts/lowpower_equiv.py`` (``make lowpower-equiv``) builds a miter of each
+changed module's checked and lowpower copies with the bench's cell and SRAM
+models, starts both with equal registers, toggles the clock every step, holds
+``scan_en`` low (in shift every gate opens, and only the chains count, which
+the scan flush checks on the netlists), and proves by k-induction in SymbiYosys
+(depth 8, two steps a cycle, z3) that every output and shared register is
+equal, and each qualified one while its qualifier holds. Run on the current
+RTL, the last step of this session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Result
+   * - ``dar_sram_64x256``, ``dar_sram_64x21``, ``dar_sram_256x128``
+     - PASS, read data under an access at the last edge; induction depth 1
+       (32.6, 3.6 and 77.3 s)
+   * - ``dar_lane_fill``
+     - PASS, slot, beat, data, header and ``failed`` under ``write``,
+       induction depth 1 (248.5 s). With
+       ``scan_en`` free it failed at step 3, because shift opens the header
+       gates onto a held ``write_header``.
+   * - ``dar_desc_lookup``, ``dar_top_axi``, ``dar_top_cdc``,
+       ``dar_top_counters``
+     - PASS in an earlier run of the script without the ``scan_en``
+       assumption (the run below repeats them)
+   * - ``dar_top_miss``
+     - not in the module table: its proof had not ended after 40 minutes, so
+       it is listed as open
+   * - ``dar_desc``, ``dar_top``
+     - not in the module table: only ``scan_en`` is wired to the new gates,
+       which no proof covers at that level yet
+   * - negatives
+     - the fill copy gated by ``fill_valid & fill_target[3]`` fails at step 1
+       on the write registers, and the 64 x 21 wrapper gated by ``write``
+       fails at step 1 on its read data, as they must
+
+The script fails its verdict while a changed module has no proof, so ``make
+lowpower-equiv`` fails on ``dar_desc``, ``dar_top`` and ``dar_top_miss`` until
+they are added.
