@@ -361,8 +361,9 @@ models, starts both with equal registers, toggles the clock every step, holds
 ``scan_en`` low (in shift every gate opens, and only the chains count, which
 the scan flush checks on the netlists), and proves by k-induction in SymbiYosys
 (depth 8, two steps a cycle, z3) that every output and shared register is
-equal, and each qualified one while its qualifier holds. Run on the current
-RTL, the last step of this session:
+equal, and each qualified one while its qualifier holds. One run of the
+script on the current RTL (``--run both``), whose verdict is FAIL on the three
+modules without a proof:
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +380,8 @@ RTL, the last step of this session:
        gates onto a held ``write_header``.
    * - ``dar_desc_lookup``, ``dar_top_axi``, ``dar_top_cdc``,
        ``dar_top_counters``
-     - PASS in an earlier run of the script without the ``scan_en``
-       assumption (the run below repeats them)
+     - PASS, every output and register at every step, induction depth 1
+       (549.5, 78.7, 1.7 and 13.6 s)
    * - ``dar_top_miss``
      - not in the module table: its proof had not ended after 40 minutes, so
        it is listed as open
