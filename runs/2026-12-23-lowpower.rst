@@ -396,3 +396,8 @@ modules without a proof:
 The script fails its verdict while a changed module has no proof, so ``make
 lowpower-equiv`` fails on ``dar_desc``, ``dar_top`` and ``dar_top_miss`` until
 they are added.
+
+CI (``.ci/run``, empty ``HOME``, clean clone) passed on ``fd1f1cd`` in 15 min
+20 s and on ``2069d00`` in 15 min 16 s, with ``ci-function`` of the three
+lowpower levels among its jobs. The commits after ``2069d00`` change only the
+README and this record.
