@@ -591,6 +591,7 @@ the status names the run or check that shows it.
        load.
      - ``make lowpower-equiv`` and ``make lowpower-equiv-negative``
      - fixed for the SRAM wrappers and ``dar_lane_fill`` (PASS by
-       k-induction, both negatives fail); ``dar_top_miss`` and the wiring in
-       ``dar_desc`` and ``dar_top`` have no proof yet
+       k-induction with ``scan_en`` held low, both negatives fail), and for
+       the five other changed modules; the wiring in ``dar_desc`` and
+       ``dar_top`` has no proof yet
        (``runs/2026-12-23-lowpower.rst``)

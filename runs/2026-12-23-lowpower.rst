@@ -383,8 +383,9 @@ modules without a proof:
      - PASS, every output and register at every step, induction depth 1
        (549.5, 78.7, 1.7 and 13.6 s)
    * - ``dar_top_miss``
-     - not in the module table: its proof had not ended after 40 minutes, so
-       it is listed as open
+     - PASS in a second run of the committed script, every output and
+       register at every step, induction depth 1 (1,922.2 s); the run above
+       had started before it joined the table
    * - ``dar_desc``, ``dar_top``
      - not in the module table: only ``scan_en`` is wired to the new gates,
        which no proof covers at that level yet
@@ -394,8 +395,13 @@ modules without a proof:
        fails at step 1 on its read data, as they must
 
 The script fails its verdict while a changed module has no proof, so ``make
-lowpower-equiv`` fails on ``dar_desc``, ``dar_top`` and ``dar_top_miss`` until
-they are added.
+lowpower-equiv`` fails on ``dar_desc`` and ``dar_top``, which change only by
+wiring ``scan_en`` to the proven children; the whole target takes about 47
+minutes. The ``scan_en`` assumption is a listed weakness: with ``scan_en``
+free, ``dar_lane_fill`` differs from its checked copy, because shift opens the
+header gates onto a held ``write_header``. It matters only in shift mode, where
+the netlist's chains replace the RTL's behaviour, but no assertion proves the
+assumption. Leaving ``write_header`` ungated would remove it.
 
 CI (``.ci/run``, empty ``HOME``, clean clone) passed on ``fd1f1cd`` in 15 min
 20 s and on ``2069d00`` in 15 min 16 s, with ``ci-function`` of the three
