@@ -36,17 +36,30 @@ CTS_GATED = PRE_CTS_TCL=$(FLOW_DIR)/tcl/cts_prepare_gated.tcl POST_CTS_TCL=$(FLO
 CTS_GATED_TCL = $(addprefix $(FLOW_DIR)/tcl/,cts_prepare_gated.tcl cts_gated.tcl)
 
 # Settings that flow.mk gives the final lane and the released levels, for the lowpower levels
+# The fill branch is balanced again once the tree is padded (cts_branch_balance.tcl, as the port balance step),
+# to the offset from the ungated registers' mean that the final lane's fill registers had on the built tree.
 CTS_LEVEL_dar_lane_lowpower = $(CTS_GATED) CTS_GATED_NEXT=$(FLOW_DIR)/tcl/cts_reach.tcl \
-	CTS_GATED_BRANCHES=u_fill.u_load_gate.u_icg
-CTS_EXTRA_dar_lane_lowpower = $(CTS_GATED_TCL) $(FLOW_DIR)/tcl/cts_reach.tcl
-GRT_LEVEL_dar_lane_lowpower = POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_hold_gated.tcl GRT_HOLD_MARGIN_PS=15 \
-	GRT_HOLD_SETUP_PS=20
-GRT_EXTRA_dar_lane_lowpower = $(FLOW_DIR)/tcl/grt_hold_gated.tcl
+	CTS_GATED_BRANCHES=u_fill.u_load_gate.u_icg CTS_PORT_BALANCE=$(FLOW_DIR)/tcl/cts_branch_balance.tcl \
+	CTS_GATED_BRANCH_OFFSET_PS='4.0 3.5' CTS_GATED_BRANCH_DEPTH=4 \
+	CTS_GATED_BRANCH_CELLS='BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R'
+CTS_EXTRA_dar_lane_lowpower = $(CTS_GATED_TCL) $(FLOW_DIR)/tcl/cts_reach.tcl $(FLOW_DIR)/tcl/cts_branch_balance.tcl
+# The lane's clock nets are routed on M5 and M6 as well (grt_clock_layers.tcl): on all layers the fill registers'
+# gated branch read 45.9 ps of hold short at the fill inputs at global route, against 10.9 ps after the tree step,
+# and the hold repair's buffers then crowded the fill pins until the incremental route gave up clock rules.
+GRT_LEVEL_dar_lane_lowpower = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_clock_layers.tcl GRT_CLOCK_LAYERS=M5-M6 \
+	POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_hold_gated.tcl GRT_HOLD_MARGIN_PS=15 GRT_HOLD_SETUP_PS=20
+GRT_EXTRA_dar_lane_lowpower = $(FLOW_DIR)/tcl/grt_hold_gated.tcl $(FLOW_DIR)/tcl/grt_clock_layers.tcl
 ECO_PORT_TOLERANCE_dar_lane_lowpower = $(ECO_PORT_TOLERANCE_dar_lane_final)
 ECO_CUT_TARGETS_dar_lane_lowpower = $(ECO_CUT_TARGETS_dar_lane_final)
 ECO_EXTRA_dar_lane_lowpower = $(ECO_EXTRA_dar_lane_final)
 CTS_LEVEL_dar_desc_lowpower = $(CTS_GATED) CTS_GATED_NEXT=$(FLOW_DIR)/tcl/cts_repair.tcl
 CTS_EXTRA_dar_desc_lowpower = $(CTS_GATED_TCL)
+GRT_LEVEL_dar_desc_lowpower = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_clock_layers.tcl GRT_CLOCK_LAYERS=M5-M6
+GRT_EXTRA_dar_desc_lowpower = $(FLOW_DIR)/tcl/grt_clock_layers.tcl
+# Insertion trim by cuts of the routed tree: with the clock on M5 and M6, the lowpower dar_desc still read 351.7 /
+# 217.9 ps at global route against 325.0 / 198.3 ps after its tree step (the released one moved 14.6 ps).
+ECO_CUT_TARGETS_dar_desc_lowpower = $(DESC_INSERTION)
+ECO_EXTRA_dar_desc_lowpower = $(addprefix $(FLOW_DIR)/tcl/,eco_session.tcl eco_cut_trim.tcl)
 
 LOWPOWER_ABSTRACTS := $(BUILD_DIR)/abstract/dar_lane-lowpower/dar_lane.lef \
 	$(BUILD_DIR)/abstract/dar_desc-lowpower/dar_desc.lef

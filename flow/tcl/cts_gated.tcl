@@ -258,71 +258,70 @@ proc gated_trim {gate pin_name goal_slow goal_fast tolerance} {
   return [list $slow $fast $error]
 }
 
-# Feed the far SRAMs' buffers from one trunk buffer of their own
-# Hung one by one on the root's delay chain, their eight long wires slowed the chain, and the first lowpower
-# dar_desc read 367.9 ps of insertion at global route against its 320 ps target. The trunk puts one buffer input
-# on the chain, as far up the first SRAM's path as brings the SRAMs nearest their goals, since the trunk, the
-# SRAM's buffer and its gate are slower than the released buffer alone. Each SRAM then takes the gate size and
-# threshold voltage that bring it nearest its own goal.
+# Feed each far SRAM's buffer from a root buffer of its own, beside the driver of the net it taps
+# Hung one by one on the root's delay chain, the eight long wires slowed the chain, and the first lowpower dar_desc
+# read 367.9 ps of insertion at global route against its 320 ps target. One trunk buffer at the SRAMs' centre put
+# one long wire on the chain instead: the registers still read 362.7 ps at global route, and the trunk could not
+# serve goals from 309 to 389 ps (both tag SRAMs 33 ps late). Here each far SRAM gets a root buffer
+# (CTS_BUF_LIST) placed beside the driver of the released buffer's net, so that the chain carries only short stubs
+# and each long wire has a driver of its own, as the released step's shared root buffer drives it. Each SRAM then
+# takes the net of its path to the root (the chain included) and the gate size that bring it nearest its own goal
+# at both corners, and the gate's threshold voltage is trimmed.
 if {[llength $far]} {
-  set sum_x 0
-  set sum_y 0
-  foreach entry $far {
-    lassign [[lindex $entry 2] getLocation] buffer_x buffer_y
-    incr sum_x $buffer_x
-    incr sum_y $buffer_y
-  }
-  set trunk [odb::dbInst_create $block $clock_buffer clkbuf_sram_trunk]
-  set trunk_net [odb::dbNet_create $block clkbuf_sram_trunk_clk]
-  $trunk_net setSigType CLOCK
-  [$trunk findITerm Y] connect $trunk_net
-  $trunk setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $trunk setPlacementStatus PLACED
-  set middle [lindex $::env(CTS_GATED_SIZES) [expr {[llength $::env(CTS_GATED_SIZES)] / 2}]]
-  foreach entry $far {
-    [[lindex $entry 2] findITerm A] connect $trunk_net
-    [lindex $entry 1] swapMaster [[ord::get_db] findMaster $middle]
-  }
-  set taps [gated_path_up [lindex [lindex $far 0] 6]]
-  set chosen ""
-  set chosen_error 1e12
-  foreach net $taps {
-    [$trunk findITerm A] connect $net
-    estimate_parasitics -placement
-    set error 0.0
-    foreach entry $far {
-      lassign $entry sram gate buffer pin_name goal_slow goal_fast
-      set arrival [clock_pin_arrival $pin_name]
-      set error [expr {max($error, abs([dict get $arrival slow] - $goal_slow),
-        abs([dict get $arrival fast] - $goal_fast))}]
-    }
-    [$trunk findITerm A] disconnect
-    puts [format "cts: SRAM trunk on %s: worst %.1f ps off the goals with %s gates" [$net getName] $error $middle]
-    if {$error < $chosen_error} {
-      set chosen $net
-      set chosen_error $error
-    }
-  }
-  [$trunk findITerm A] connect $chosen
   foreach entry $far {
     lassign $entry sram gate buffer pin_name goal_slow goal_fast parent how
-    set best_size ""
-    set best_error 1e12
+    set base_name [string map {. _ / _} [$sram getName]]
+    set root [odb::dbInst_create $block $clock_buffer clkbuf_sram_root_$base_name]
+    set root_net [odb::dbNet_create $block clkbuf_sram_root_${base_name}_clk]
+    $root_net setSigType CLOCK
+    [$root findITerm Y] connect $root_net
+    [$buffer findITerm A] connect $root_net
+    set driver [gated_driver $parent]
+    if {$driver ne ""} {
+      lassign [$driver getLocation] root_x root_y
+    } else {
+      lassign [[lindex [$parent getBTerms] 0] getFirstPinLocation] found root_x root_y
+    }
+    $root setLocation $root_x [expr {$root_y + round(0.27 * $dbu)}]
+    $root setPlacementStatus PLACED
+
+    # Each gate size measured once on the released net, then predicted on every net of the path
+    set root_in [$root findITerm A]
+    lassign [gated_net_arrivals [list $parent]] reference_arrival
+    lassign $reference_arrival reference_slow reference_fast
+    set delays {}
     foreach size $::env(CTS_GATED_SIZES) {
       $gate swapMaster [[ord::get_db] findMaster $size]
+      $root_in connect $parent
       lassign [gated_arrival $pin_name] slow fast
-      set error [expr {max(abs($slow - $goal_slow), abs($fast - $goal_fast))}]
-      if {$error < $best_error} {
-        set best_size $size
-        set best_error $error
+      $root_in disconnect
+      lappend delays $size [list [expr {$slow - $reference_slow}] [expr {$fast - $reference_fast}]]
+    }
+    set path [gated_path_up $parent]
+    set arrivals [gated_net_arrivals $path]
+    set chosen ""
+    set chosen_error 1e12
+    foreach net $path net_arrival $arrivals {
+      lassign $net_arrival net_slow net_fast
+      foreach {size delay} $delays {
+        lassign $delay delay_slow delay_fast
+        set error [expr {max(abs($net_slow + $delay_slow - $goal_slow), abs($net_fast + $delay_fast - $goal_fast))}]
+        if {$error < $chosen_error} {
+          set chosen [list $net $size]
+          set chosen_error $error
+        }
       }
     }
-    $gate swapMaster [[ord::get_db] findMaster $best_size]
+    lassign $chosen chosen size
+    $gate swapMaster [[ord::get_db] findMaster $size]
+    $root_in connect $chosen
+    puts [format "cts: %s predicted %.1f ps off its goal behind a root buffer on %s as %s" [$gate getName] \
+      $chosen_error [$chosen getName] $size]
     lassign [gated_trim $gate $pin_name $goal_slow $goal_fast $tolerance] slow fast error
     set worst [expr {max($worst, $error)}]
-    set line [format "%s gate %s (%s) behind %s on the trunk on %s: goal %.1f / %.1f ps (released: %s), arrival %.1f / %.1f ps, off by %.1f ps" \
-      [$sram getName] [$gate getName] [[$gate getMaster] getName] [$buffer getName] [$chosen getName] \
-      $goal_slow $goal_fast $how $slow $fast $error]
+    set line [format "%s gate %s (%s) behind %s and %s on %s: goal %.1f / %.1f ps (released: %s), arrival %.1f / %.1f ps, off by %.1f ps" \
+      [$sram getName] [$gate getName] [[$gate getMaster] getName] [$buffer getName] [$root getName] \
+      [$chosen getName] $goal_slow $goal_fast $how $slow $fast $error]
     puts "cts: $line"
     lappend lines $line
   }
