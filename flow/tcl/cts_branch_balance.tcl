@@ -8,9 +8,12 @@
 # (CTS_PORT_BALANCE in cts_repair.tcl), takes off the delay cells that cts_gated.tcl put in front of each gate, and
 # searches jointly over the nets of the gate's path to the root (CTS_GATED_BRANCH_DEPTH of them) and a cell in
 # front of the gate (none, or one of CTS_GATED_BRANCH_CELLS). The goal is the ungated registers' mean plus
-# CTS_GATED_BRANCH_OFFSET_PS (slow fast), the offset that the final lane's fill registers had on its built tree,
-# read as this step reads it (clock wires estimated on M5, as cts_prepare.tcl sets them): 4.0 / 3.5 ps.
-# The report, cts_branches.txt, gives each candidate and the one taken.
+# CTS_GATED_BRANCH_OFFSET_PS (slow fast), read as this step reads it (clock wires estimated on M5, as
+# cts_prepare.tcl sets them); flow/lowpower.mk gives how the lane's offset was found.
+# CTS_GATED_BRANCH_SHARE names other gates whose paths' first three nets are candidates too: in the lowpower lane
+# the table SRAM's gate, so that the fill registers, which launch the SRAM's write data, can share its clock path
+# and the pessimism of that path is removed from their hold checks, as on the final lane's common leaves. The
+# report, cts_branches.txt, gives each candidate and the one taken.
 source [file dirname [info script]]/clock_tools.tcl
 
 set block [ord::get_db_block]
@@ -136,6 +139,20 @@ foreach name $::env(CTS_GATED_BRANCHES) {
   }
   lassign [clock_location $gate_clk] gate_x gate_y
   set taps [lrange [branch_path_up [$gate_clk getNet]] 0 [expr {$::env(CTS_GATED_BRANCH_DEPTH) - 1}]]
+  # Nets of the paths of the gates named in CTS_GATED_BRANCH_SHARE, so that the branch can share their clock path
+  if {[info exists ::env(CTS_GATED_BRANCH_SHARE)]} {
+    foreach other_name $::env(CTS_GATED_BRANCH_SHARE) {
+      set other [$block findInst $other_name]
+      if {$other eq "NULL"} {
+        utl::error FLOW 953 "no clock gate $other_name"
+      }
+      foreach net [lrange [branch_path_up [[$other findITerm CLK] getNet]] 0 2] {
+        if {[lsearch -exact $taps $net] < 0} {
+          lappend taps $net
+        }
+      }
+    }
+  }
   set cell_name "clkbuf_branch_[string map {. _ / _ \\ {} [ _ ] _} $name]"
 
   set chosen ""
