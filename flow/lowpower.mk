@@ -36,32 +36,28 @@ CTS_GATED = PRE_CTS_TCL=$(FLOW_DIR)/tcl/cts_prepare_gated.tcl POST_CTS_TCL=$(FLO
 CTS_GATED_TCL = $(addprefix $(FLOW_DIR)/tcl/,cts_prepare_gated.tcl cts_gated.tcl)
 
 # Settings that flow.mk gives the final lane and the released levels, for the lowpower levels
-# The fill branch is balanced again once the tree is padded (cts_branch_balance.tcl, as the port balance step),
-# to the offset from the ungated registers' mean that the final lane's fill registers had on the same estimate,
-# 4.0 / 3.5 ps at SS / FF. Its candidate taps are the gate's own leaf and the first three nets of the table SRAM
-# gate's path (CTS_GATED_BRANCH_SHARE). Hung on the root's other half (clknet_leaf_22_clk), the branch shared
-# almost no clock path with the table SRAM, whose write data it launches: that hold check kept 4.5 ps of
-# reconvergence credit at FF, against 23.0 ps in the final lane, and at global route the fill inputs read 45.9 ps
-# of hold short (behind a BUFx4, 651 endpoints) or 19.7 ps (no cell, 468 endpoints, 214 hold buffers). The
-# incremental route after that repair gave up clock rules (GRT-0273), and a full route after it overflowed 97 times.
+# The fill branch is hung again once the tree is padded (cts_branch_balance.tcl, as the port balance step), on
+# its gate's own leaf with no cell in front of the gate: the earliest place there, 29.4 / 15.0 ps before the
+# ungated registers' mean at SS / FF on the tree's estimate. Every later place read more hold short at the fill
+# inputs on the global route (behind a BUFx4, aimed at the final lane's offset of 4.0 / 3.5 ps: 45.9 ps short at
+# 651 endpoints, against 19.7 ps at 468 without the cell, and 9.9 ps at 129 in the final lane). The fill registers
+# take the fill inputs with 12 ps of minimum input delay, and their branch leaves the tree at the root's other half,
+# so their hold check against the table SRAM keeps 4.5 ps of reconvergence credit at FF (23.0 ps in the final
+# lane); the first nets of the SRAM gate's own path were 22.7 to 150.1 ps too late for the branch.
 CTS_LEVEL_dar_lane_lowpower = $(CTS_GATED) CTS_GATED_NEXT=$(FLOW_DIR)/tcl/cts_reach.tcl \
 	CTS_GATED_BRANCHES=u_fill.u_load_gate.u_icg CTS_PORT_BALANCE=$(FLOW_DIR)/tcl/cts_branch_balance.tcl \
-	CTS_GATED_BRANCH_OFFSET_PS='4.0 3.5' CTS_GATED_BRANCH_DEPTH=1 CTS_GATED_BRANCH_SHARE=u_table.u_gate.u_icg \
-	CTS_GATED_BRANCH_CELLS='BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R'
+	CTS_GATED_BRANCH_OFFSET_PS='4.0 3.5' CTS_GATED_BRANCH_DEPTH=1 CTS_GATED_BRANCH_CELLS=
 CTS_EXTRA_dar_lane_lowpower = $(CTS_GATED_TCL) $(FLOW_DIR)/tcl/cts_reach.tcl $(FLOW_DIR)/tcl/cts_branch_balance.tcl
+# The 214 hold buffers that the fill inputs then take at global route left the incremental route giving up clock
+# rules (GRT-0273), and a full route after them overflowed 97 times, so the lane's layers are derated by 18%
+# instead of 25%, as the router itself proposed (GRT-0704).
 GRT_LEVEL_dar_lane_lowpower = POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_hold_gated.tcl GRT_HOLD_MARGIN_PS=15 \
-	GRT_HOLD_SETUP_PS=20
+	GRT_HOLD_SETUP_PS=20 GRT_LAYER_ADJUSTMENT=0.18
 GRT_EXTRA_dar_lane_lowpower = $(FLOW_DIR)/tcl/grt_hold_gated.tcl
 ECO_PORT_TOLERANCE_dar_lane_lowpower = $(ECO_PORT_TOLERANCE_dar_lane_final)
 ECO_CUT_TARGETS_dar_lane_lowpower = $(ECO_CUT_TARGETS_dar_lane_final)
 ECO_EXTRA_dar_lane_lowpower = $(ECO_EXTRA_dar_lane_final)
-# The lowpower dar_desc's routed tree came out 20.5 / 17.8 ps (SS / FF) above its tree step's figure (the released
-# one 5.7 / 5.4 ps), at 345.5 / 216.1 ps, and the trims of the routed tree brought it only to 332.9 / 212.2 ps
-# against 320 / 199 +- 10 ps. Its unpadded tree was already 330.8 ps at SS, so no pad buffer was left for the
-# routed trim to swap. The tree is therefore built of SLVT buffers and padded to 305 ps at SS, 15 ps under the
-# target, so that the routed tree lands on it with pad buffers to trim.
-CTS_LEVEL_dar_desc_lowpower = $(CTS_GATED) CTS_GATED_NEXT=$(FLOW_DIR)/tcl/cts_repair.tcl \
-	CTS_BUF_LIST=BUFx12_ASAP7_75t_SL CTS_INSERTION_TARGET=305.0
+CTS_LEVEL_dar_desc_lowpower = $(CTS_GATED) CTS_GATED_NEXT=$(FLOW_DIR)/tcl/cts_repair.tcl
 CTS_EXTRA_dar_desc_lowpower = $(CTS_GATED_TCL)
 GRT_LEVEL_dar_desc_lowpower = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/tcl/grt_clock_layers.tcl GRT_CLOCK_LAYERS=M5-M6
 GRT_EXTRA_dar_desc_lowpower = $(FLOW_DIR)/tcl/grt_clock_layers.tcl
@@ -99,3 +95,13 @@ build-dar_desc_lowpower: $(INSERTION_STAMP)
 	$(MAKE) --no-print-directory lpdesc-route lpdesc-abstract
 build-dar_top_lowpower: build-dar_lane_lowpower build-dar_desc_lowpower
 	$(MAKE) --no-print-directory lptop-route
+
+# Routed pictures of the lowpower levels with the lowpower clock gates and the spare clusters marked
+LOWPOWER_IMAGES := $(foreach level,dar_lane dar_desc dar_top,$(BUILD_DIR)/images/$(level)-lowpower-gates.png)
+$(BUILD_DIR)/images/%-lowpower-gates.png: $(FLOW_WORK)/results/asap7/%/lowpower/6_final.gds $(FLOW_DIR)/lowpower_image.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(FLOW_DIR)/lowpower_image.py $< $(FLOW_WORK)/results/asap7/$*/lowpower/6_final.def $@ \
+		--spares $(FLOW_WORK)/reports/asap7/$*/lowpower/spares.txt
+
+.PHONY: lowpower-images
+lowpower-images: $(LOWPOWER_IMAGES)

@@ -158,7 +158,8 @@ foreach name $::env(CTS_GATED_BRANCHES) {
   set chosen ""
   set chosen_error 1e12
   foreach tap $taps {
-    foreach cell [concat [list none] $::env(CTS_GATED_BRANCH_CELLS)] {
+    set cells [expr {[info exists ::env(CTS_GATED_BRANCH_CELLS)] ? $::env(CTS_GATED_BRANCH_CELLS) : ""}]
+    foreach cell [concat [list none] $cells] {
       $gate_clk disconnect
       $gate_clk connect $tap
       set element ""
