@@ -17,6 +17,25 @@ dar_desc,setup_slack_ns,0.006995
 dar_desc,synth_cells,14498
 dar_desc,timed_endpoints,13594
 dar_desc,wire_length_um,234063
+dar_desc-lowpower,bench_hit_latency_cycles,9
+dar_desc-lowpower,bench_hit_quads_per_lane_cycle,1
+dar_desc-lowpower,bench_hit_window_end_ns,926
+dar_desc-lowpower,bench_hit_window_start_ns,540
+dar_desc-lowpower,bench_queued_table_fill_cycles,26
+dar_desc-lowpower,bench_table_fill_cycles,14
+dar_desc-lowpower,cell_area_um2,2501.55
+dar_desc-lowpower,cell_power_mw,1.73278
+dar_desc-lowpower,core_area_um2,15694.1
+dar_desc-lowpower,die_area_um2,16248.9
+dar_desc-lowpower,excepted_endpoints,0
+dar_desc-lowpower,exceptions,1
+dar_desc-lowpower,hold_slack_ns,0.00118
+dar_desc-lowpower,period_ns,0.937
+dar_desc-lowpower,power_mw,31.3643
+dar_desc-lowpower,setup_slack_ns,0.00386
+dar_desc-lowpower,synth_cells,14343
+dar_desc-lowpower,timed_endpoints,13616
+dar_desc-lowpower,wire_length_um,229944
 dar_lane-base,bench_hit_latency_cycles,8
 dar_lane-base,bench_hit_quads_per_lane_cycle,1
 dar_lane-base,bench_hit_window_end_ns,924
