@@ -547,8 +547,11 @@ the status names the run or check that shows it.
        takes the gate off the tree instead of the SRAM pin and hangs it at the
        released SRAM arrival.
      - ``cts_gated.txt`` of each lowpower level, and its ``power`` check
-     - fixed in the flow; the routed figures are in
-       ``runs/2026-12-23-lowpower.rst``
+     - fixed in the flow: in the signed-off lowpower ``dar_desc`` the eight
+       SRAM gates came within 4.5 ps of the released arrivals after the tree
+       step, and its ``power`` check read 31.364 mW against 54.507 mW
+       (``runs/2026-12-24-lowpower.rst``); the lane and the top are not
+       signed off yet
    * - PW-2
      - A rebuilt top tree moves the block's clock latency ``T`` (461.7 / 283.2
        ps in release 1.0, 468.1 / 287.6 ps in 1.1), and the port budgets count

@@ -76,8 +76,9 @@ ps at FF (func and shift), ``u_table.table_data[227]`` to ``u_store3.u_macro``.
 mW against 3.091 mW (goal at most 3.0915). By group: clock 0.893 mW (1.075),
 sequential 0.465 (0.883), combinational 0.375 (1.134), internal 3.656,
 switching 0.638, leakage 1.071 mW. Its routed insertion delay, 332.9 / 212.2
-ps, is outside the partition's target of 320 / 199 +- 10 ps by 2.9 and 3.2 ps,
-which ``make check-targets-lowpower`` fails.
+ps (``final_summary.txt``), is outside the partition's target of 320 / 199
++- 10 ps by 2.9 and 3.2 ps. ``make check-targets-lowpower``, which holds that
+target, was not run: it needs the lowpower lane and top.
 
 .. image:: images/2026-12-24-lowpower-dar_desc-lowpower-gates.png
    :width: 60%
@@ -147,6 +148,46 @@ and a cell in front of the gate; the report is ``cts_branches.txt``.
    * - 12
      - as 10, layers derated by 18% instead of 25% at global route, as the
        router proposed (``GRT-0704``)
-     - RESULT_LANE_12
+     - tree step as attempt 10; global route: 0 overflow, 548 endpoints,
+       worst -12.5 ps (``u_read.hold_word[25]`` scan input), 120 hold buffers
+       and one delay cell (the final lane: 121), then hold +17.0 / +10.5 ps,
+       setup -13.3 ps at SS (TNS -69.2 ps), insertion 384.5 / 231.1 ps (the
+       final lane 401.4 / 238.5 ps at the same step). Detailed route:
+       9,543 violations after the first iteration (the final lane 8,178),
+       then 2,711, 2,344, 1,076, 899 and down to 27 after the 20th, all in
+       the lower-left corner (x 4 to 7 um, y 4 to 19 um, M2 to M4) at the left
+       edge's pins. It stood at 27 violations after the 23rd iteration (06:41
+       UTC) and was still running when this record was committed
 
-RESULT_TAIL
+A scratch variant (not in the flow) of attempt 12 that derated the lower-left
+corner (0 to 12 um by 0 to 24 um, M2 to M5) by 45% instead of 18%, to spread
+the routes that the detailed router could not place there, failed global
+route with 3,091 overflows: that corner holds the left edge's pins and has no
+capacity to give.
+
+Where the lowpower state stands
+-------------------------------
+
+- ``dar_desc`` lowpower is signed off (``--record``) with the figures above. Its
+  routed insertion delay misses the partition's target by 2.9 / 3.2 ps, which
+  the project's own insertion check holds (not run this session); the trims of the routed
+  tree had no cut left that brought both corners nearer, and the SLVT tree of
+  attempt 8 made the fast corner worse.
+- The lowpower lane reaches global route clean with hold met, but its detailed
+  route stalled at 27 violations in the lower-left corner after 23
+  iterations, so it is not routed, and its power and sign-off are not measured.
+- The lowpower top was not built: it needs the lowpower lane's abstract. The
+  block's power, ``T``, flat timing and the standard-cell sum of the block are
+  therefore not measured, and no ``--release`` run was made.
+- What the lane's attempts show: the fill registers' gated branch cannot be
+  placed so that both the fill inputs (12 ps minimum input delay) and the table
+  SRAM's write data keep the final lane's hold margins, because behind their
+  gate they share almost no clock path with the SRAM and the input reference.
+  The hold buffers that this costs sit at the left edge's lower corner, the
+  lane's most crowded place. Ways not yet tried: a placement that keeps
+  logic out of that corner (a density screen or a blockage over the pin
+  columns, which needs a new placement), and a fill gate split into gates on
+  the fill registers' own leaves of the register tree.
+
+CI (``.ci/run``, empty ``HOME``, clean clone) passed on ``52eb7cf`` in 20 min
+30 s, with the lane's detailed route running on 8 of the 15 cores beside it.

@@ -636,6 +636,61 @@ blank until a run reaches global or detailed routing.
      -
      -
      - ``2026-12-23-lowpower.rst``
+   * - 2026-12-24
+     - ``2c749ed``
+     - ``dar_desc`` lowpower (root buffer per SRAM, clock on all layers)
+     - global route, stopped in detailed route
+     - +5.1
+     - 0
+     - -6.6
+     - 0
+     -
+     -
+     - ``2026-12-24-lowpower.rst``
+   * - 2026-12-24
+     - ``2c749ed``
+     - ``dar_desc`` lowpower (clock on M5-M6 at global route)
+     - GDS; ``--record``: SIGNOFF PASS
+     - +3.9 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     - 0
+     - 0
+     - 2,502
+     - ``2026-12-24-lowpower.rst``
+   * - 2026-12-24
+     - ``47241cf``
+     - ``dar_desc`` lowpower (SLVT tree padded to 305 ps)
+     - routed; ECO repair aborted, dropped
+     - -
+     - -
+     - -29.8 (global route)
+     - 0
+     -
+     -
+     - ``2026-12-24-lowpower.rst``
+   * - 2026-12-24
+     - ``2c749ed`` to ``47241cf``
+     - ``dar_lane`` lowpower (fill branch placements, attempts 6 to 11)
+     - global route, each stopped (hold at the fill inputs, congestion)
+     - -
+     - -
+     - -45.9 to -19.7 (global route)
+     - 0 to 97
+     -
+     -
+     - ``2026-12-24-lowpower.rst``
+   * - 2026-12-24
+     - ``f4fa9f3``
+     - ``dar_lane`` lowpower (gate on its leaf, layers derated 18%)
+     - detailed route, 27 violations after 23 iterations
+     - -13.3 (global route)
+     - -69.2 (global route)
+     - +10.5 (global route)
+     - 0
+     - 27
+     -
+     - ``2026-12-24-lowpower.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.
