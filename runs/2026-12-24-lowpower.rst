@@ -80,6 +80,56 @@ ps (``final_summary.txt``), is outside the partition's target of 320 / 199
 +- 10 ps by 2.9 and 3.2 ps. ``make check-targets-lowpower``, which holds that
 target, was not run: it needs the lowpower lane and top.
 
+.. list-table:: ``dar_desc`` before and after, from the two sign-off runs' ``power`` checks (mW; ``scripts/power_breakdown.py``)
+   :header-rows: 1
+
+   * - Figure
+     - Checked state (2026-12-23)
+     - Lowpower (this record)
+     - Change
+   * - ``power_mw``
+     - 54.507
+     - 31.364
+     - -23.143
+   * - Macro: SRAM Liberty (allowance 26.000 in both)
+     - 25.415
+     - 3.632
+     - -21.783
+   * - Standard cells
+     - 3.091
+     - 1.733
+     - -1.358
+   * - Clock tree buffers and inverters
+     - 1.072
+     - 0.870
+     - -0.202
+   * - Registers
+     - 0.883
+     - 0.465
+     - -0.418
+   * - Logic
+     - 0.721
+     - 0.173
+     - -0.548
+   * - Repair buffers
+     - 0.359
+     - 0.155
+     - -0.204
+   * - Hold buffers
+     - 0.032
+     - 0.029
+     - -0.003
+
+The SRAM gates removed 21.8 mW of the SRAMs' clock pin power, as the
+breakdown predicted for idle cycles; that part rests on the fakeram model's
+charge on every clock edge and is an estimate. The logic behind the SRAM read
+data fell by 0.548 mW, since the model inverts its read data on every clock
+edge that reaches it and now sees only the enabled ones. The registers fell
+by 0.418 mW (the lookup's context and LRU registers, 0.344 mW in the
+breakdown), and the tree by 0.202 mW (466 cells; in the checked tree 247
+``BUFx12`` drew 1.023 mW), since the SRAMs' clock pins no longer load it on
+every edge.
+
 .. image:: images/2026-12-24-lowpower-dar_desc-lowpower-gates.png
    :width: 60%
 
