@@ -206,8 +206,10 @@ and a cell in front of the gate; the report is ``cts_branches.txt``.
        9,543 violations after the first iteration (the final lane 8,178),
        then 2,711, 2,344, 1,076, 899 and down to 27 after the 20th, all in
        the lower-left corner (x 4 to 7 um, y 4 to 19 um, M2 to M4) at the left
-       edge's pins. It stood at 27 violations after the 23rd iteration (06:41
-       UTC) and was still running when this record was committed
+       edge's pins; 27 after the 23rd iteration and 7 after the 34th (07:10 UTC),
+       where it stayed for the last iterations. It was still running when this
+       record was committed, and the session ended before it finished, so no
+       routed lane database exists
 
 A scratch variant (not in the flow) of attempt 12 that derated the lower-left
 corner (0 to 12 um by 0 to 24 um, M2 to M5) by 45% instead of 18%, to spread
@@ -224,8 +226,8 @@ Where the lowpower state stands
   tree had no cut left that brought both corners nearer, and the SLVT tree of
   attempt 8 made the fast corner worse.
 - The lowpower lane reaches global route clean with hold met, but its detailed
-  route stalled at 27 violations in the lower-left corner after 23
-  iterations, so it is not routed, and its power and sign-off are not measured.
+  route stood at 7 violations in the lower-left corner after 34 iterations, so
+  it is not routed, and its power and sign-off are not measured.
 - The lowpower top was not built: it needs the lowpower lane's abstract. The
   block's power, ``T``, flat timing and the standard-cell sum of the block are
   therefore not measured, and no ``--release`` run was made.

@@ -683,7 +683,7 @@ blank until a run reaches global or detailed routing.
    * - 2026-12-24
      - ``f4fa9f3``
      - ``dar_lane`` lowpower (gate on its leaf, layers derated 18%)
-     - detailed route, 27 violations after 23 iterations
+     - detailed route, 7 violations after 34 iterations, not finished
      - -13.3 (global route)
      - -69.2 (global route)
      - +10.5 (global route)
