@@ -151,9 +151,12 @@ branch leaves the tree at the root's other half (``clknet_leaf_22_clk``) and
 keeps 4.5 ps of that credit.
 
 A new step (``flow/tcl/cts_branch_balance.tcl``) hangs the gate again once the
-tree is padded, where the earlier measure (before the padding and the leaf
-moves) had drifted by 14 ps. Its candidates are the nets of the gate's path
-and a cell in front of the gate; the report is ``cts_branches.txt``.
+tree is padded and its leaves are moved, on the tree step's own estimate
+(clock wires on M5). Its candidates are the nets of the gate's path and a cell
+in front of the gate; the report is ``cts_branches.txt``. Read with the
+platform's clock wire model instead, the fill registers of attempt 5 stood
+18.1 / 19.5 ps after the ungated mean and the final lane's 7.2 / 7.5 ps; with
+the M5 model the final lane's offset is 4.0 / 3.5 ps, which attempt 6 aims at.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +211,8 @@ and a cell in front of the gate; the report is ``cts_branches.txt``.
        the lower-left corner (x 4 to 7 um, y 4 to 19 um, M2 to M4) at the left
        edge's pins; 27 after the 23rd iteration and 7 after the 34th (07:10 UTC),
        where it stayed for the last iterations. It was still running when this
-       record was committed, and the session ended before it finished, so no
-       routed lane database exists
+       record was committed; the flow writes the routed database only when
+       the detailed route ends
 
 A scratch variant (not in the flow) of attempt 12 that derated the lower-left
 corner (0 to 12 um by 0 to 24 um, M2 to M5) by 45% instead of 18%, to spread
