@@ -209,8 +209,8 @@ the M5 model the final lane's offset is 4.0 / 3.5 ps, which attempt 6 aims at.
        9,543 violations after the first iteration (the final lane 8,178),
        then 2,711, 2,344, 1,076, 899 and down to 27 after the 20th, all in
        the lower-left corner (x 4 to 7 um, y 4 to 19 um, M2 to M4) at the left
-       edge's pins; 27 after the 23rd iteration and 7 after the 34th (07:10 UTC),
-       where it stayed for the last iterations. It was still running when this
+       edge's pins; 27 after the 23rd iteration, 7 after the 34th and 5 after the
+       43th (07:32 UTC). It was still running when this
        record was committed; the flow writes the routed database only when
        the detailed route ends
 
@@ -229,7 +229,7 @@ Where the lowpower state stands
   tree had no cut left that brought both corners nearer, and the SLVT tree of
   attempt 8 made the fast corner worse.
 - The lowpower lane reaches global route clean with hold met, but its detailed
-  route stood at 7 violations in the lower-left corner after 34 iterations, so
+  route stood at 5 violations in the lower-left corner after 43 iterations, so
   it is not routed, and its power and sign-off are not measured.
 - The lowpower top was not built: it needs the lowpower lane's abstract. The
   block's power, ``T``, flat timing and the standard-cell sum of the block are

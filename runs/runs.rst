@@ -683,12 +683,12 @@ blank until a run reaches global or detailed routing.
    * - 2026-12-24
      - ``f4fa9f3``
      - ``dar_lane`` lowpower (gate on its leaf, layers derated 18%)
-     - detailed route, 7 violations after 34 iterations, not finished
+     - detailed route, 5 violations after 43 iterations, not finished
      - -13.3 (global route)
      - -69.2 (global route)
      - +10.5 (global route)
      - 0
-     - 27
+     - 5
      -
      - ``2026-12-24-lowpower.rst``
 
