@@ -502,6 +502,7 @@ module dar_top (
   dar_top_axi u_axi (
     .clk            (clk),
     .reset_n        (core_reset_n),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .read_pending   (read_pending),
     .fail_pending   (fail_pending),
@@ -513,6 +514,7 @@ module dar_top (
     .fail_issue     (fail_issue),
     .fail_issue_id  (fail_issue_id),
     .heap_base      (heap_base),
+    .base_set       (base_set),
     .reply_valid    (reply_valid),
     .reply_ready    (reply_ready),
     .reply_id       (reply_id),

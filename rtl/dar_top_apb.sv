@@ -69,6 +69,7 @@ module dar_top_apb (
   logic        error;
   logic [23:0] fail_handle;
   logic        invalidate_pending;
+  logic        invalidate_held;
   logic        copy_pending;
   logic        copy_start;
   logic        invalidate_start;
@@ -263,8 +264,21 @@ module dar_top_apb (
     end
   end
 
+  // Hold invalidates after the APB reset until the first settings copy is back
+  // A request that the reset dropped may still be draining on the core side,
+  // and its acknowledge can be on its way. The copy's round trip passes the
+  // core side after it has seen the request low, so no such acknowledge is
+  // left once the copy is done.
+  always_ff @(posedge pclk) begin
+    if (!reset_n) begin
+      invalidate_held <= 1'b1;
+    end else if (!copy_pending && !settings_request && !settings_ack_sync) begin
+      invalidate_held <= 1'b0;
+    end
+  end
+
   // Start an invalidate, and queue one written while another runs
-  assign invalidate_start = invalidate_pending && !invalidate_request && !invalidate_done_sync;
+  assign invalidate_start = invalidate_pending && !invalidate_held && !invalidate_request && !invalidate_done_sync;
 
   always_ff @(posedge pclk) begin
     if (!reset_n) begin

@@ -3,6 +3,7 @@
 module dar_top_axi (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         rst_n,
   input  logic         scan_en,
 
   // Miss table
@@ -18,6 +19,7 @@ module dar_top_axi (
 
   // Settings copy, heap base bits 47:5
   input  logic [42:0]  heap_base,
+  input  logic         base_set,
 
   // Descriptor partition
   output logic         reply_valid,
@@ -103,7 +105,7 @@ module dar_top_axi (
         read_id = read_last_id + 3'(i);
       end
     end
-    read_valid = |read_pending;
+    read_valid = |read_pending && base_set;
     read_handle = entry_handle[24*read_id +: 24];
   end
 
@@ -131,12 +133,16 @@ module dar_top_axi (
     end
   end
 
-  // Add the handle to the low base bits and select the upper bits by the carry
-  // The upper bits plus one are kept in a register beside the base copy.
+  // Take the heap base with the pick, from the copy that let the read through
+  // The upper bits plus one are kept beside it for the carry of the handle add.
   always_ff @(posedge clk) begin
-    base <= heap_base;
-    base_high_next <= heap_base[42:24] + 19'd1;
+    if (read_issue) begin
+      base <= heap_base;
+      base_high_next <= heap_base[42:24] + 19'd1;
+    end
   end
+
+  // Add the handle to the low base bits and select the upper bits by the carry
 
   assign low_sum = {1'b0, base[23:0]} + {1'b0, pick_handle};
   assign read_address = {low_sum[24] ? base_high_next : base[42:24], low_sum[23:0]};
@@ -177,7 +183,10 @@ module dar_top_axi (
     end
   end
 
-  assign axi_arvalid = ar_main_valid;
+  // Drop the read address valid as soon as rst_n falls, as AXI requires during reset
+  // The core logic sees the reset only after its synchronizer, so a read picked in the
+  // meantime must not reach the L2, whose reply would come after the reset.
+  assign axi_arvalid = ar_main_valid && rst_n;
   assign axi_araddr = {ar_main_address, 5'b0};
   assign axi_arid = ar_main_id;
   assign axi_arlen = 8'd0;
@@ -248,12 +257,13 @@ module dar_top_axi (
     end
   end
 
-  // Forward a read reply, or else a failed fetch, to the descriptor partition
+  // Forward a failed fetch, or else a read reply, to the descriptor partition
   // A failure waits for an empty reply register, so that reply_ready does not
-  // reach the miss table.
+  // reach the miss table, and read replies hold back meanwhile so that the
+  // register empties while replies stream.
   assign reply_free = !reply_valid || reply_ready;
-  assign reply_from_read = r_main_valid && reply_free;
-  assign fail_issue = !r_main_valid && fail_pending != '0 && !reply_valid;
+  assign fail_issue = fail_pending != '0 && !reply_valid;
+  assign reply_from_read = r_main_valid && reply_free && fail_pending == '0;
   assign fail_issue_id = fail_id;
 
   always_ff @(posedge clk) begin
@@ -263,12 +273,12 @@ module dar_top_axi (
       reply_error <= 1'b0;
     end else if (reply_free) begin
       reply_valid <= reply_from_read || fail_issue;
-      if (reply_from_read) begin
-        reply_id <= r_main_id;
-        reply_error <= r_main_error;
-      end else if (fail_issue) begin
+      if (fail_issue) begin
         reply_id <= fail_id;
         reply_error <= 1'b1;
+      end else if (reply_from_read) begin
+        reply_id <= r_main_id;
+        reply_error <= r_main_error;
       end
     end
   end
@@ -294,7 +304,7 @@ module dar_top_axi (
   end
 
   always_ff @(posedge clk) begin
-    error_id <= r_main_valid ? r_main_id : fail_id;
+    error_id <= fail_issue ? fail_id : r_main_id;
   end
 
   assign error_handle = entry_handle[24*error_id +: 24];

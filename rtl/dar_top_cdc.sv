@@ -38,6 +38,7 @@ module dar_top_cdc (
   logic        settings_fresh_take;
   logic        read_request_sync;
   logic        read_take;
+  logic        read_fresh;
   logic        error_ack_sync;
   logic        error_idle;
   logic        send_new;
@@ -109,7 +110,18 @@ module dar_top_cdc (
   end
 
   // Capture the selected counter
+  // A request that is up when the core leaves reset may have been acknowledged
+  // before it, so its value stays as it was while the APB side takes it. It is
+  // acknowledged without a capture, as the settings copy is.
   assign read_take = read_request_sync && !read_ack;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_fresh <= 1'b0;
+    end else if (!read_request_sync) begin
+      read_fresh <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -122,7 +134,7 @@ module dar_top_cdc (
   end
 
   always_ff @(posedge clk) begin
-    if (read_take) begin
+    if (read_take && read_fresh) begin
       read_data <= counters[32*read_select +: 32];
     end
   end

@@ -45,6 +45,7 @@ module dar_top_fill (
 
   drain_state_t drain_state;
   logic [2:0]   drain_count;
+  logic         drain_kept;
   logic         fill_data_clk;
 
   // Register the table beat with the lanes and slots of its entry
@@ -79,10 +80,15 @@ module dar_top_fill (
   end
 
   // Hold allocation, drain the miss path and table, then flush
+  // A request that falls during its drain was dropped by presetn. Its drain
+  // still ends in a flush but is not acknowledged, because the APB side could
+  // not tell that acknowledge from the one of its next request, which then
+  // gets a drain of its own.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       drain_state <= IDLE;
       drain_count <= '0;
+      drain_kept <= 1'b0;
       fill_hold <= 1'b0;
       fill_flush <= 1'b0;
       desc_flush <= 1'b0;
@@ -93,12 +99,16 @@ module dar_top_fill (
           if (invalidate_request) begin
             drain_state <= DRAIN;
             drain_count <= '0;
+            drain_kept <= 1'b1;
             fill_hold <= 1'b1;
           end
         end
         DRAIN: begin
           if (drain_count != DRAIN_CYCLES) begin
             drain_count <= drain_count + 3'd1;
+          end
+          if (!invalidate_request) begin
+            drain_kept <= 1'b0;
           end
           if (drain_count == DRAIN_CYCLES && table_empty) begin
             drain_state <= FLUSH;
@@ -107,11 +117,15 @@ module dar_top_fill (
           end
         end
         FLUSH: begin
-          drain_state <= DONE;
           fill_flush <= 1'b0;
           desc_flush <= 1'b0;
           fill_hold <= 1'b0;
-          invalidate_done <= 1'b1;
+          if (drain_kept && invalidate_request) begin
+            drain_state <= DONE;
+            invalidate_done <= 1'b1;
+          end else begin
+            drain_state <= IDLE;
+          end
         end
         default: begin
           if (!invalidate_request) begin

@@ -86,10 +86,18 @@ module dar_top_miss (
   logic [ENTRIES-1:0] allocate;
   logic [23:0]        new_handle [ENTRIES];
 
-  logic [ENTRIES-1:0] waiting;
+  logic [LANES-1:0]   younger [ENTRIES];
+  logic [LANES-1:0]   drop [ENTRIES];
+  logic [LANES-1:0]   lane_drop;
+  logic [LANES-1:0]   other_held [ENTRIES];
+  logic [ENTRIES-1:0] lane_wait [LANES];
+  logic [ENTRIES-1:0] lane_older [LANES];
+  logic [ENTRIES-1:0] candidate [LANES];
+  logic [LANES-1:0]   lane_ready;
+  logic [1:0]         pick_lane;
+  logic [1:0]         last_lane;
   logic               pick_valid;
   logic [2:0]         pick_id;
-  logic [2:0]         last_id;
   logic               issue;
 
   // Register the lane requests
@@ -235,16 +243,72 @@ module dar_top_miss (
     end
   end
 
-  // Pick the next waiting entry after the last one issued
+  // Mark the younger of a lane's two entries
+  // A lane waits on at most two entries. The mark is set when the lane joins
+  // or allocates an entry while it still waits on another, and is cleared on
+  // every entry of the lane once the lane leaves one of them.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      waiting[e] = state[e] == WAIT;
+      drop[e] = beat_last[e] ? mask[e] & ~next_round[e] : '0;
     end
-    pick_valid = |waiting;
-    pick_id = last_id;
-    for (int i = ENTRIES; i >= 1; i--) begin
-      if (waiting[3'(last_id + 3'(i))]) begin
-        pick_id = last_id + 3'(i);
+    for (int k = 0; k < LANES; k++) begin
+      lane_drop[k] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        lane_drop[k] = lane_drop[k] | drop[e][k];
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int k = 0; k < LANES; k++) begin
+        other_held[e][k] = 1'b0;
+        for (int f = 0; f < ENTRIES; f++) begin
+          if (f != e) begin
+            other_held[e][k] = other_held[e][k] | (mask[f][k] & ~drop[f][k]);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (!reset_n) begin
+          younger[e][k] <= 1'b0;
+        end else if (add[e][k]) begin
+          younger[e][k] <= other_held[e][k];
+        end else if (lane_drop[k]) begin
+          younger[e][k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Offer each lane's older waiting entry, or its younger one alone
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        lane_wait[k][e] = state[e] == WAIT && mask[e][k];
+        lane_older[k][e] = lane_wait[k][e] && !younger[e][k];
+      end
+      candidate[k] = lane_older[k] != '0 ? lane_older[k] : lane_wait[k];
+      lane_ready[k] = lane_wait[k] != '0;
+    end
+  end
+
+  // Take the lanes in turn after the last one served
+  // So at most three other entries are issued before a lane's older entry.
+  always_comb begin
+    pick_lane = last_lane;
+    for (int i = LANES; i >= 1; i--) begin
+      if (lane_ready[2'(last_lane + 2'(i))]) begin
+        pick_lane = last_lane + 2'(i);
+      end
+    end
+    pick_valid = lane_ready != '0;
+    pick_id = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (candidate[pick_lane][e]) begin
+        pick_id = 3'(e);
       end
     end
     issue = pick_valid && lookup_ready && lookup_enable;
@@ -256,13 +320,13 @@ module dar_top_miss (
       lookup_valid <= 1'b0;
       lookup_id <= '0;
       lookup_handle <= '0;
-      last_id <= '0;
+      last_lane <= '0;
     end else begin
       lookup_valid <= issue;
       if (issue) begin
         lookup_id <= pick_id;
         lookup_handle <= handle[pick_id];
-        last_id <= pick_id;
+        last_lane <= pick_lane;
       end
     end
   end
@@ -298,7 +362,9 @@ module dar_top_miss (
             end
           end
           READ: begin
-            if (read_issue && read_issue_id == 3'(e)) begin
+            if (!base_set) begin
+              state[e] <= FAIL;
+            end else if (read_issue && read_issue_id == 3'(e)) begin
               state[e] <= AXI;
             end
           end
