@@ -194,7 +194,9 @@ Clocks
 
 The clock uncertainty is 30 ps for setup and 8 ps for hold. Every path between
 ``clk`` and ``pclk`` passes a synchronizer or a request and acknowledge
-handshake inside the block, so the two clocks need no relation.
+handshake inside the block, so the two clocks need no relation. Either clock
+may stop outside its own reset. A counter access then waits until ``clk``
+runs.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -267,7 +269,8 @@ synchronously, and the clock of each reset must run while it is asserted.
 After ``rst_n`` falls, ``quad*_ready`` and ``addr*_valid`` are low from the
 4th rising ``clk`` edge, and ``axi_arvalid`` and ``axi_rready`` from the 5th.
 At power-on these outputs are undefined until then. Hold ``rst_n`` low for at
-least 5 rising edges of ``clk``.
+least 5 rising edges of ``clk``, and hold ``presetn`` low for at least two
+rising edges of ``pclk``.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +290,7 @@ least 5 rising edges of ``clk``.
      - Resets the ``pclk`` side registers, among them the heap base. The core
        keeps running, and fetches fail until software writes the heap base
        again. An APB access in the first cycle after ``presetn`` rises
-       completes normally.
+       completes normally after up to two wait states.
 
 ``rst_n`` must be asserted only while the AXI port is idle (no read
 outstanding) or together with the reset of the L2 side, because a read that has
@@ -385,9 +388,11 @@ APB3 port
 
 The port has a 12-bit byte address and 32-bit data. The settings (``CTRL``,
 ``STATUS``, ``HEAP_LO``, ``HEAP_HI`` and ``FAIL``) live on the ``pclk`` side and
-complete without wait states. The event counters live on the ``clk`` side and
-are reached through a request and acknowledge handshake, so an access to them
-holds ``apb_pready`` low for several ``pclk`` cycles. An access to an unmapped
+complete without wait states, except that an access whose setup phase begins
+within two ``pclk`` cycles after ``presetn`` rises can take up to two wait
+states. The event counters live on the ``clk`` side and are reached through a
+request and acknowledge handshake, so an access to them holds ``apb_pready``
+low for several ``pclk`` cycles. An access to an unmapped
 offset, or to a counter while the core is in reset, completes with
 ``apb_pslverr`` high. Offsets and fields are in the interface specification,
 section *APB registers*.

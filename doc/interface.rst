@@ -33,7 +33,9 @@ Port                    Dir    Width  Description
 ======================  =====  =====  ==================================================
 ``quad{k}_valid``       in     1      A quad is offered
 ``quad{k}_ready``       out    1      The lane takes the quad at this edge. Driven from
-                                      a flop. Low while the core is in reset.
+                                      a flop. Low while the core is in reset. Does not
+                                      depend on ``quad{k}_valid``, and is high in an
+                                      idle lane.
 ``quad{k}_handle``      in     24     Descriptor handle
 ``quad{k}_mip``         in     4      Mip level, 0 to 15
 ``quad{k}_slice``       in     11     Array slice
@@ -44,6 +46,9 @@ Port                    Dir    Width  Description
                                       nothing in the base revision.
 ``quad{k}_wrap_v``      in     2      Wrap mode for ``v`` (final revision)
 ======================  =====  =====  ==================================================
+
+``quad{k}_valid`` may fall, and the quad may change, before ``quad{k}_ready``
+takes it.
 
 Address output
 ~~~~~~~~~~~~~~
@@ -235,7 +240,9 @@ formulas below still give the address, but it has no meaning.
 * Tiled: ``in_level = ((y >> th) * pitch + (x >> tw)) * 65536 +
   (interleave(x mod 2**tw, y mod 2**th) << b)``, where ``interleave`` puts
   ``x`` bit ``i`` at bit ``2i`` and ``y`` bit ``i`` at bit ``2i + 1`` for
-  ``i < th``, and ``x`` bit ``th`` at bit ``2 th`` when ``tw > th``.
+  ``i < th``, and ``x`` bit ``th`` at bit ``2 th`` when ``tw > th``. This
+  order inside a tile is the block's own interleave, not Direct3D's 64 KiB
+  standard swizzle, although the tile shapes are the same.
 * Morton: with ``m = min(wb, hb)``, ``in_level = (interleave_m(x, y) +
   (((x >> m) | (y >> m)) << 2m)) << b``, where ``interleave_m`` interleaves
   the low ``m`` bits of each as above.
@@ -342,9 +349,10 @@ APB registers
 -------------
 
 Addresses are byte offsets. A register that lives on the ``clk`` side is read
-or written through a request and acknowledge handshake, so its access takes
-several ``pclk`` cycles with ``apb_pready`` low. Settings live on the ``pclk``
-side and are reset only by ``presetn``.
+or written through a request and acknowledge handshake, so its access holds
+``apb_pready`` low for four or five wait states with the clocks at their rated
+frequencies. Settings live on the ``pclk`` side and are reset only by
+``presetn``.
 
 ======  ==============  ======  ===========================================================
 Offset  Name            Side    Fields
@@ -361,16 +369,22 @@ Offset  Name            Side    Fields
 0x008   ``HEAP_LO``     pclk    Heap base bits 31:5. Bits 4:0 read as 0.
 0x00C   ``HEAP_HI``     pclk    Bits 15:0 are heap base bits 47:32.
 0x010   ``FAIL``        pclk    Bits 23:0: the handle of the first failed fetch since
-                                ``ERROR`` was last clear. Read only.
+                                ``ERROR`` was last clear. Read only. Reset to 0. After
+                                ``ERROR`` is cleared it keeps its handle until the next
+                                failed fetch.
 0x020   ``LOOKUPS``     clk     Lookups issued to the descriptor partition
-0x024   ``FETCHES``     clk     Reads sent to the L2
+0x024   ``FETCHES``     clk     Reads sent to the L2, counted when the read is queued
+                                for the AR channel, at most two ahead of the AR
+                                handshakes
 0x028   ``RETRIES``     clk     Lookups answered with a retry
 0x02C   ``MISSES``      clk     Lane miss requests received
 ======  ==============  ======  ===========================================================
 
 The four counters are 32 bits, wrap, are cleared by a core reset and are
-read only. An access to any other offset, and an access to a ``clk`` side
-register while the core is in reset, completes with ``apb_pslverr`` high.
+read only. Bits without a field read as 0 and ignore writes
+(``STATUS[31:5]``, ``HEAP_HI[31:16]`` and ``FAIL[31:24]``). An access to any
+other offset, and an access to a ``clk`` side register while the core is in
+reset, completes with ``apb_pslverr`` high.
 A write of ``HEAP_LO`` or ``HEAP_HI`` sets ``BASE_SET``.
 
 The settings (heap base and ``BASE_SET``) are copied to the ``clk`` side
@@ -401,7 +415,7 @@ Table fill
   the lane within 15 cycles of the edge at which the quad enters ``match``,
   unless its table queues on the fill bus behind another table. At the
   ports this is the miss quad's latency minus the hit latency, both with
-  ``addr_ready`` high. The design takes 12 cycles with no wait for lookup
+  ``addr_ready`` high. The design takes 11 cycles with no wait for lookup
   issue, and at most 15 when three other entries are issued first.
 
 Slot allocation
@@ -459,7 +473,8 @@ AXI replies out of order or with errors
   failed bit. The lane then clears that slot's tag-valid bit, so the next
   quad on the handle misses and asks again. Quads already bound to the slot
   use the all-zero table. ``STATUS.ERROR`` is set and ``FAIL`` holds the
-  first failed handle within 8 ``pclk`` cycles of the failed table's beat 3.
+  first failed handle from the failed fetch on, and at the latest 8 ``pclk``
+  cycles after the failed table's beat 3.
 
 Resets
 ------
@@ -480,12 +495,15 @@ Core reset alone (``rst_n``)
 
 APB reset alone (``presetn``)
   The ``pclk`` side registers are reset: the heap base, ``BASE_SET``,
-  ``ERROR``, ``FAIL`` and ``BUSY``. An invalidate in progress on the ``clk``
-  side completes. The cleared settings are then copied to the ``clk`` side,
+  ``ERROR``, ``FAIL`` and ``BUSY``. A failure that is on its way to the
+  ``pclk`` side when ``presetn`` is asserted can still set ``ERROR`` and
+  ``FAIL`` after the reset. An invalidate in progress on the ``clk`` side
+  completes. The cleared settings are then copied to the ``clk`` side,
   so later fetches fail until the heap base is written again. The core keeps
   running throughout.
 
 First access after a reset
-  ``quad*_ready`` rises in the first cycle after the core leaves reset, and
-  a quad offered then is accepted. An APB access in the first cycle after
-  ``presetn`` rises completes normally.
+  After ``rst_n`` rises, the core leaves reset at the 4th rising ``clk``
+  edge, and ``quad*_ready`` rises there. A quad offered in the cycle after
+  that edge is accepted. An APB access in the first cycle after ``presetn``
+  rises completes normally after up to two wait states.

@@ -349,8 +349,9 @@ that way already granted has finished. The partition streams one table at a
 time, so a table-store hit that finds the table port busy is answered with
 ``lookup_retry``, and a reply waits on ``reply_ready`` until no table is
 streaming. When both ways of a set are locked, the lookup is answered with
-``lookup_retry`` and the top issues it again later. Lookups that hit continue
-while fetches are outstanding.
+``lookup_retry``. A retried lookup is issued again until it is answered with a
+table or a fetch, and the number of retries is not bounded. Lookups that hit
+continue while fetches are outstanding.
 
 After every core reset and every invalidate, the partition clears the valid
 bits of all 64 sets in 64 cycles. Lookups wait in the top's miss table during
@@ -482,7 +483,7 @@ as ``FIGURE table_fill_cycles``.
 
 The fill bus carries one table at a time, four levels a cycle, so a table that waits behind another table on the bus
 cannot meet the bound. Two lanes that miss on two handles in the same cycle get
-their tables 4 cycles apart. The bound of 15 is therefore stated for a miss
+their tables 5 cycles apart. The bound of 15 is therefore stated for a miss
 whose table does not queue on the fill bus behind another table. The testbench
 reports queued fills separately and holds no bound on them.
 
