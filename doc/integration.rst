@@ -266,8 +266,11 @@ synchronizer on its own clock, and the core reset is then pipelined to every
 partition, so that all of them leave reset at the same edge. The flops reset
 synchronously, and the clock of each reset must run while it is asserted.
 
-After ``rst_n`` falls, ``quad*_ready`` and ``addr*_valid`` are low from the
-4th rising ``clk`` edge, and ``axi_arvalid`` and ``axi_rready`` from the 5th.
+``axi_arvalid`` is low while ``rst_n`` is low, from the moment it falls, as
+AXI requires during reset. The path from the ``rst_n`` pin to ``axi_arvalid``
+is timed inside the one-cycle bound on ``rst_n``. After ``rst_n`` falls,
+``quad*_ready`` and ``addr*_valid`` are low from the 4th rising ``clk`` edge,
+and ``axi_rready`` from the 5th.
 At power-on these outputs are undefined until then. Hold ``rst_n`` low for at
 least 5 rising edges of ``clk``, and hold ``presetn`` low for at least two
 rising edges of ``pclk``.

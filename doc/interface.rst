@@ -393,9 +393,11 @@ after every write of them, after every core reset and after every
 arrived. That copy starts after the core has left reset, so it carries every
 setting written before, including those written while the core was in
 reset. A copy that was already in flight when the core left reset is
-acknowledged and dropped. A fetch issued before a copy arrives uses the settings of the copy
-before it. A fetch while ``BASE_SET`` is clear on the ``clk`` side fails
-without an AXI read. Software that needs a new heap base in use polls
+acknowledged and dropped. A fetch takes both its read and the heap base of
+that read from the copy on the ``clk`` side when the read is picked for the
+AR channel, so a fetch while ``BASE_SET`` is clear on the ``clk`` side fails
+without an AXI read, and one that waits for the AR channel while a copy
+arrives uses the new copy. Software that needs a new heap base in use polls
 ``STATUS.COPYING`` until it reads 0 after the write.
 
 Timing
@@ -416,7 +418,8 @@ Table fill
   unless its table queues on the fill bus behind another table. At the
   ports this is the miss quad's latency minus the hit latency, both with
   ``addr_ready`` high. The design takes 11 cycles with no wait for lookup
-  issue, and at most 15 when three other entries are issued first.
+  issue. The wait for lookup issue is given in the specification, *Table
+  fill*.
 
 Slot allocation
   A quad that misses allocates a slot in its ``match`` cycle, so the next
@@ -487,20 +490,25 @@ Core reset alone (``rst_n``)
   are copied to the ``clk`` side after the reset. The descriptor partition
   then clears the valid bits of all 64 sets in 64 cycles, while lookups
   wait and quads are accepted. ``rst_n`` must be asserted only while the AXI
-  port is idle or together with the L2 side's reset. The reset passes a
-  two-flop synchronizer and the reset pipeline, so after ``rst_n`` falls,
-  ``quad*_ready`` and ``addr*_valid`` are low from the 4th rising ``clk``
-  edge and ``axi_arvalid`` and ``axi_rready`` from the 5th. At power-on these
-  outputs are undefined until then.
+  port is idle or together with the L2 side's reset. ``axi_arvalid`` is
+  low while ``rst_n`` is low, from the moment it falls, so no read starts
+  after it. The rest of the reset passes a two-flop synchronizer and the
+  reset pipeline, so after ``rst_n`` falls, ``quad*_ready`` and
+  ``addr*_valid`` are low from the 4th rising ``clk`` edge and
+  ``axi_rready`` from the 5th. At power-on these outputs are undefined until
+  then. A counter read that a core reset overlaps returns the value taken
+  before the reset or completes with ``apb_pslverr`` high.
 
 APB reset alone (``presetn``)
   The ``pclk`` side registers are reset: the heap base, ``BASE_SET``,
   ``ERROR``, ``FAIL`` and ``BUSY``. A failure that is on its way to the
   ``pclk`` side when ``presetn`` is asserted can still set ``ERROR`` and
   ``FAIL`` after the reset. An invalidate in progress on the ``clk`` side
-  completes. The cleared settings are then copied to the ``clk`` side,
-  so later fetches fail until the heap base is written again. The core keeps
-  running throughout.
+  completes with its flush but is not acknowledged. The cleared settings are
+  then copied to the ``clk`` side, so later fetches fail until the heap base
+  is written again. An invalidate written after the reset starts once that
+  copy is back, and ``BUSY`` clears only after a flush of its own. The core
+  keeps running throughout.
 
 First access after a reset
   After ``rst_n`` rises, the core leaves reset at the 4th rising ``clk``

@@ -376,12 +376,13 @@ Top
        room for every request the lanes can have outstanding, so the miss path
        has no ready.
    * - Lookup issue
-     - One lookup a cycle, round robin over the waiting entries. The entry
-       number is the lookup, fetch and AXI ID.
+     - One lookup a cycle, taking the lanes in turn and each lane's older
+       waiting entry first. The entry number is the lookup, fetch and AXI ID.
    * - AXI4 reader
      - One read of one 32-byte beat per fetch, at the heap base plus 32 times
        the handle, with register slices at the west edge. Replies may return
-       out of order across IDs.
+       out of order across IDs. A fetch that failed without a read takes the
+       reply register ahead of read replies.
    * - Fill broadcast
      - Registers each table beat with the lane mask and slots and drives the
        fill bus. A table is four consecutive beats.
@@ -475,9 +476,12 @@ that edge (edge 0), the design takes the following steps.
      - Beat 3 written, slot complete
 
 The table takes 12 cycles by this count, and 11 in the design, because the
-lane loads its miss request register one edge early. Lookup issue is round
-robin, so at most three other entries are issued first, and the fill then takes
-at most 14 cycles. At the ports, the fill time is the miss quad's latency minus
+lane loads its miss request register one edge early. Lookup issue takes the
+lanes in turn, and a lane's older waiting entry before its younger one, so at
+most three other entries are issued before the entry of a lane's oldest waiting
+miss, and the fill then takes at most 14 cycles. A lane's second miss whose
+first miss still waits for its lookup also waits for that lookup, so, like a
+quad held behind a miss, it is outside the bound. At the ports, the fill time is the miss quad's latency minus
 the hit latency, both with ``addr_ready`` high, and the testbench reports it
 as ``FIGURE table_fill_cycles``.
 
@@ -523,8 +527,12 @@ Core reset alone (``rst_n``)
 APB reset alone (``presetn``)
   The ``pclk`` side registers are reset: the heap base, ``BASE_SET``,
   ``ERROR``, ``FAIL`` and ``BUSY``. An invalidate in progress on the ``clk``
-  side completes. The cleared settings are then copied to the ``clk`` side as
-  well, so later fetches fail until the heap base is written again. The core
+  side completes with its flush, and the ``clk`` side does not acknowledge it,
+  because the ``pclk`` side could not tell that acknowledge from the one of
+  its next request. The cleared settings are then copied to the ``clk`` side
+  as well, so later fetches fail until the heap base is written again. An
+  invalidate written after the reset starts once that copy has made its round
+  trip, by which time the ``clk`` side has seen the old request low. The core
   keeps running throughout.
 
 ``rst_n`` must be asserted only while the AXI port is idle or together with the
