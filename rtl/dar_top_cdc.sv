@@ -165,4 +165,30 @@ module dar_top_cdc (
     end
   end
 
+  // Arm the checks at the first reset, because the state before it is unknown
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Mark a read request as answered until it falls, for the checks only
+  logic check_read_loaded;
+
+  always @(posedge clk) begin
+    check_read_loaded <= read_request_sync && (check_read_loaded || read_take);
+  end
+
+  // Check that read_data loads once per read request
+  // The check also runs in reset, because read_data has no reset and the
+  // APB side may take it then.
+  always @(posedge clk) begin
+    if (checks_armed) begin
+      assert (!(read_take && check_read_loaded))
+        else $error("read_data loaded again while its read request stayed up");
+    end
+  end
+
 endmodule

@@ -132,11 +132,24 @@ module dar_top_fill (
     end
   end
 
-  // Check the flush cycle
+  // Keep the handshake of the cycle before, for the checks only
+  logic check_request_last;
+  logic check_done_last;
+
+  always @(posedge clk) begin
+    check_request_last <= invalidate_request;
+    check_done_last <= invalidate_done;
+  end
+
+  // Check the flush cycle and the invalidate handshake
+  // The edge that raises invalidate_done sampled the request of the cycle
+  // before, so a rise is checked against that cycle's request.
   always @(posedge clk) begin
     if (checks_armed && reset_n) begin
       assert (!fill_flush || (fill_hold && !fill_valid))
         else $error("flush without hold or during a table");
+      assert (!invalidate_done || check_done_last || check_request_last)
+        else $error("invalidate_done rose with no invalidate request up");
     end
   end
 

@@ -790,6 +790,94 @@ module dar_tb;
     wait_lanes_idle(2000);
   endtask
 
+  // Lane 0 misses on a stored table in the cycle in which lanes 1 to 3 miss on slow handles, and they miss
+  // again in the next cycle beside lane 0's second quad, a hit in the first pass and a miss in the second.
+  // No other table reaches the fill bus before lane 0's, so its fill must meet the bound.
+  task automatic probe_lookup_queue();
+    logic [383:0] quads [int];
+    bit           taken [int];
+    int           handles [$];
+    int           stored;
+    int           resident;
+    int           latency_min = u_l2.latency_min;
+    int           latency_max = u_l2.latency_max;
+    lanes_traffic(100, 100, 1);
+    quads_by_handle(quads);
+    pick_spread(quads, 9, taken, handles);
+    if (handles.size() < 9) begin
+      return;
+    end
+    stored = handles[0];
+    resident = handles[1];
+    for (int second_miss = 0; second_miss < 2; second_miss++) begin
+      string second = second_miss ? "misses" : "hits";
+      invalidate(1'b0);
+      u_l2.latency_min = latency_min;
+      u_l2.latency_max = latency_max;
+
+      // Fetch the stored handle through lane 1 as the last lookup, after lane 0's fetch of the handle it will hit.
+      // Lookup issue goes round from the last entry issued, which is where lane 0's miss then lands.
+      @(negedge clk);
+      if (!second_miss) begin
+        lane_queue_quad(0, quads[resident], CHECK_VECTOR, cycle + 1);
+        wait_lanes_idle(2000);
+      end
+      lane_queue_quad(1, quads[stored], CHECK_VECTOR, cycle + 1);
+      wait_lanes_idle(2000);
+      repeat (24) @(negedge clk);
+
+      // Offer two quads on every lane, the other lanes' on handles whose replies come long after lane 0's fill
+      $display("cycle %0d: lane 0 misses on stored handle %06h beside six slow misses, then %s", cycle, stored,
+               second);
+      u_l2.latency_min = 120;
+      u_l2.latency_max = 120;
+      @(negedge clk);
+      lane_queue_quad(0, quads[stored], CHECK_VECTOR, cycle + 1);
+      lane_queue_quad(0, quads[second_miss ? handles[8] : resident], CHECK_VECTOR, cycle + 1);
+      for (int lane = 1; lane < 4; lane++) begin
+        lane_queue_quad(lane, quads[handles[lane + 1]], CHECK_VECTOR, cycle + 1);
+        lane_queue_quad(lane, quads[handles[lane + 4]], CHECK_VECTOR, cycle + 1);
+      end
+      wait_lanes_idle(2000);
+      check_lookup_queue_fill(stored, second_miss);
+    end
+    u_l2.latency_min = latency_min;
+    u_l2.latency_max = latency_max;
+  endtask
+
+  // The fill of lane 0's quad on the stored handle, its latency less the shortest clean hit
+  function automatic void check_lookup_queue_fill(input int stored, input bit second_miss);
+    string second = second_miss ? "a miss" : "a hit";
+    int    index = u_lane0.sample_kind.size() - 2;
+    int    longest;
+    int    shortest;
+    int    count;
+    int    fill;
+    gather_samples();
+    hit_latency(longest, shortest, count);
+    if (count == 0 || index < 0 || u_lane0.sample_handle[index] != stored) begin
+      note_error($sformatf("no quad of handle %06h on lane 0, or no hit, to measure", stored));
+      return;
+    end
+    if (u_lane0.sample_kind[index] != KIND_STORE || !u_lane0.sample_clean[index]) begin
+      note_error($sformatf("lane 0 quad on handle %06h is no clean miss on the table store", stored));
+      return;
+    end
+    foreach (u_l2.reply_cycles[j]) begin
+      if (u_l2.reply_cycles[j] >= u_lane0.sample_accept[index] - 16
+          && u_l2.reply_cycles[j] <= u_lane0.sample_taken[index]) begin
+        note_error($sformatf("L2 reply for handle %06h during lane 0's fill", u_l2.reply_handles[j]));
+      end
+    end
+    fill = u_lane0.sample_latency[index] - shortest;
+    $display("table fill: lane 0 handle %06h accepted %0d beside six lookups, second quad %s, %0d cycles", stored,
+             u_lane0.sample_accept[index], second, fill);
+    if (fill > TABLE_FILL_BOUND) begin
+      note_error($sformatf("table fill %0d of handle %06h on lane 0 beside six lookups, second quad %s, exceeds %0d",
+                           fill, stored, second, TABLE_FILL_BOUND));
+    end
+  endfunction
+
   // A handle that no case uses, to see a fetch fail
   function automatic logic [383:0] unused_quad(input int lane);
     logic [383:0] vector = '0;
@@ -1436,6 +1524,7 @@ module dar_tb;
     lanes_one_at_a_time(1'b0);
     probe_queued_fills();
     probe_hits();
+    probe_lookup_queue();
     gather_samples();
     report_hit_latency();
     report_table_fill();
@@ -1603,6 +1692,7 @@ module dar_tb;
       invalidate(1'b1);
       wait_lanes_idle(20000);
     end
+    check_invalidate_across_presetn();
   endtask
 
   task automatic run_resets();
@@ -1631,6 +1721,7 @@ module dar_tb;
 
   task automatic run_apb();
     logic [31:0] value;
+    logic [31:0] count;
     logic [31:0] lookups;
     logic [31:0] misses;
     logic [31:0] fetches;
@@ -1772,12 +1863,27 @@ module dar_tb;
       note_error($sformatf("FETCHES %0d did not grow after the invalidate (before %0d)", value, fetches));
     end
 
-    // Core reset alone: clk side registers answer pslverr, settings stay
-    $display("cycle %0d: core reset alone", cycle);
-    @(negedge clk);
-    rst_n = 1'b0;
-    u_l2.in_reset = 1'b1;
-    lanes_in_reset(1'b1);
+    // Core reset alone, asserted while a FETCHES read completes. The core side answers the request 17 to 18 ns
+    // after the access starts, and rst_n falls about 20 ns after that, before the APB side takes read_data. The
+    // read must return the count or pslverr.
+    $display("cycle %0d: core reset alone, under a FETCHES read", cycle);
+    u_apb.read(FETCHES, count);
+    fork
+      begin
+        @(negedge pclk);
+        #37;
+        @(negedge clk);
+        rst_n = 1'b0;
+        u_l2.in_reset = 1'b1;
+        lanes_in_reset(1'b1);
+      end
+    join_none
+    u_apb.access(1'b0, FETCHES, 32'd0, value, error);
+    if (!error && value != count) begin
+      note_error($sformatf("FETCHES read under the core reset: %0d with no pslverr, expected %0d", value, count));
+    end
+
+    // Clk side registers answer pslverr, settings stay
     repeat (RESET_SETTLE) @(posedge clk);
     lanes_abort();
     lanes_quiet(1'b1);
@@ -2031,6 +2137,96 @@ module dar_tb;
         || fetches_after - fetches_before != count * (queued ? 2 : 1)) begin
       note_error($sformatf("%0d invalidates gave %0d lane misses and %0d fetches", count * (queued ? 2 : 1),
                            misses_after - misses_before, fetches_after - fetches_before));
+    end
+  endtask
+
+  // presetn while an invalidate drains behind a held fetch, then the heap base and CTRL.INVALIDATE are written
+  // again. The held reply is let go as the second write starts, so the old drain ends about a pclk cycle
+  // ahead of the new request, which must then run a drain of its own.
+  task automatic check_invalidate_across_presetn();
+    logic [383:0] quads [int];
+    logic [383:0] unchanged [int];
+    bit           taken [int];
+    int           handles [$];
+    logic [31:0]  status;
+    int           polls = 0;
+    longint       start;
+    lanes_traffic(100, 100, 1);
+    quads_by_handle(quads);
+    foreach (quads[handle]) begin
+      if (!u_l2.changed(handle)) begin
+        unchanged[handle] = quads[handle];
+      end
+    end
+    pick_spread(unchanged, 4, taken, handles);
+    if (handles.size() < 4) begin
+      return;
+    end
+
+    // Fetch four handles and hold the reply of the first
+    invalidate(1'b0);
+    $display("cycle %0d: invalidate behind the held fetch of handle %06h, then presetn", cycle, handles[0]);
+    u_l2.held_handle = handles[0];
+    @(negedge clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_queue_quad(lane, unchanged[handles[lane]], CHECK_VECTOR, cycle + 1);
+    end
+    repeat (40) @(negedge clk);
+    start = cycle;
+    while ((u_l2.outstanding.size() != 1 || u_l2.presenting) && cycle - start < 400) begin
+      @(negedge clk);
+    end
+    if (u_l2.outstanding.size() != 1 || u_l2.presenting) begin
+      note_error($sformatf("%0d reads outstanding, expected only the held one", u_l2.outstanding.size()));
+    end
+    u_apb.write(CTRL, 32'h1);
+    u_apb.check(STATUS, 32'h1, 32'h1);
+
+    // Reset the APB side for three pclk cycles and set the heap base again
+    @(negedge pclk);
+    presetn = 1'b0;
+    base_written = 1'b0;
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    u_apb.write(HEAP_LO, heap_base[31:0]);
+    u_apb.write(HEAP_HI, {16'd0, heap_base[47:32]});
+    base_written = 1'b1;
+
+    // Let the held reply go as the second write starts
+    fork
+      begin
+        @(negedge pclk);
+        u_l2.held_handle = -1;
+      end
+    join_none
+    u_apb.write(CTRL, 32'h1);
+    $display("cycle %0d: CTRL.INVALIDATE written again, held reply let go", cycle);
+    u_apb.read(STATUS, status);
+    if (!status[BUSY]) begin
+      note_error("STATUS.BUSY low right after the second CTRL.INVALIDATE");
+    end
+    while (status[BUSY] && polls < 400 && total_errors() < 20) begin
+      u_apb.read(STATUS, status);
+      polls++;
+    end
+    if (status[BUSY]) begin
+      note_error("STATUS.BUSY did not clear after the second CTRL.INVALIDATE");
+    end
+    u_l2.new_epoch();
+    lanes_forget_slots();
+    wait_lanes_idle(3000);
+
+    // The flush has emptied every lane, so the four handles are fetched again
+    @(negedge clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_queue_quad(lane, unchanged[handles[lane]], CHECK_VECTOR, cycle + 1);
+    end
+    wait_lanes_idle(3000);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (u_l2.reads_of(handles[lane]) != 1) begin
+        note_error($sformatf("handle %06h read %0d times after the second invalidate, expected once", handles[lane],
+                             u_l2.reads_of(handles[lane])));
+      end
     end
   endtask
 
