@@ -40,6 +40,10 @@ module dar_tb;
   localparam int COPY_POLLS = 32;
   localparam int ERROR_REPORT_PCLK = 8;
 
+  // Longest answer to a quad in a stream of fetches with the L2 answering within 20 cycles. A lane has at most
+  // two misses outstanding and the top eight fetches, and the longest answer seen is about 400 cycles.
+  localparam int STREAM_ANSWER_LIMIT = 800;
+
   // From power-on, rst_n needs 5 clk edges (two synchronizer flops, the top's reset pipeline and the
   // output's own flop) to reach every control output. Until then the outputs show the state the flops
   // powered up in, so the lanes judge none of them.
@@ -66,6 +70,8 @@ module dar_tb;
   bit          base_written = 1'b0;
   int          phases = 0;
   bit          misses_exact = 1'b1;
+  bit          read_reset_check = 1'b0;
+  bit          feeding = 1'b0;
 
   // Lane wiring
   logic         quad_valid [4];
@@ -322,6 +328,13 @@ module dar_tb;
     cycle++;
   end
 
+  // Flag a read that the L2 takes at an edge at which rst_n is low
+  always @(posedge clk) begin
+    if (read_reset_check && !rst_n && axi_arvalid && axi_arready) begin
+      note_error($sformatf("read of %h on id %0d taken while rst_n is low", axi_araddr, axi_arid));
+    end
+  end
+
   // Lane access by number
 
   function automatic int lane_count(input int lane);
@@ -403,6 +416,15 @@ module dar_tb;
       1: return u_lane1.accepted;
       2: return u_lane2.accepted;
       default: return u_lane3.accepted;
+    endcase
+  endfunction
+
+  function automatic int lane_pending(input int lane);
+    case (lane)
+      0: return u_lane0.pending.size();
+      1: return u_lane1.pending.size();
+      2: return u_lane2.pending.size();
+      default: return u_lane3.pending.size();
     endcase
   endfunction
 
@@ -1182,6 +1204,278 @@ module dar_tb;
     end
   endtask
 
+  // Streams of new handles
+
+  // The vector holds the addresses that its handle's descriptor gives. Some cases expect a failed fetch instead,
+  // for a phase that runs without a heap base.
+  function automatic bit served_vector(input logic [383:0] vector);
+    int handle = int'(vector[375:352]);
+    return u_l2.known(handle)
+           && u_lane0.model_matches(u_l2.descriptor(handle, 1'b0), u_l2.fails(handle, 1'b0), vector, 1'b1,
+                                    vector[195:0]);
+  endfunction
+
+  // A quad of the case on a handle never used before, which the L2 serves with the same descriptor, so the
+  // vector still holds its addresses
+  function automatic logic [383:0] fresh_quad(input logic [383:0] vector);
+    int handle = int'(24'($urandom));
+    while (u_l2.known(handle)) begin
+      handle = int'(24'($urandom));
+    end
+    u_l2.alias_handle(handle, int'(vector[375:352]));
+    vector[375:352] = handle[23:0];
+    return vector;
+  endfunction
+
+  // Keep every lane offering a quad on a new handle in every cycle while feeding is set
+  task automatic feed_fresh_quads();
+    logic [383:0] usable [4][$];
+    logic [383:0] vector;
+    int           next [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      next[lane] = 0;
+      for (int index = 0; index < lane_count(lane); index++) begin
+        if (served_vector(lane_vector(lane, index))) begin
+          usable[lane].push_back(lane_vector(lane, index));
+        end
+      end
+      if (usable[lane].size() == 0) begin
+        note_error($sformatf("lane %0d has no quad to stream", lane));
+      end
+    end
+    while (feeding) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (usable[lane].size() > 0 && lane_pending(lane) < 2) begin
+          vector = fresh_quad(usable[lane][next[lane] % usable[lane].size()]);
+          lane_queue_quad(lane, vector, CHECK_VECTOR, cycle + 1);
+          next[lane]++;
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic start_feed();
+    feeding = 1'b1;
+    fork
+      feed_fresh_quads();
+    join_none
+  endtask
+
+  task automatic stop_feed(input int limit);
+    feeding = 1'b0;
+    @(negedge clk);
+    lanes_drop_pending();
+    wait_lanes_idle(limit);
+  endtask
+
+  // Use the heap base with its upper half cleared, so that after presetn a HEAP_LO write alone sets it whole.
+  // No copy then carries a half-written base, and every read has exactly one legal address.
+  task automatic use_low_heap_base();
+    heap_base = {16'd0, heap_base[31:0]};
+    program_heap();
+  endtask
+
+  // presetn for 3 pclk cycles, then COPYING polled to 0 and the heap base written again. The L2 can hold its
+  // read address channel from just before presetn until the cleared copy has arrived, so that reads decided
+  // under the old copy are still waiting when it lands. Fetches that meet the cleared copy fail, so quads
+  // accepted until the new copy has arrived may get the failed table.
+  task automatic reset_settings_in_stream(input bit hold_requests);
+    $display("cycle %0d: presetn under the stream", cycle);
+    @(negedge clk);
+    u_l2.hold_requests = hold_requests;
+    @(negedge pclk);
+    presetn = 1'b0;
+    base_written = 1'b0;
+    u_l2.unsettle_all();
+    lanes_accept_mode(CHECK_OR_FAILED);
+    lanes_relax(CHECK_OR_FAILED);
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    wait_copy();
+    @(negedge clk);
+    u_l2.hold_requests = 1'b0;
+    u_apb.write(HEAP_LO, heap_base[31:0]);
+    base_written = 1'b1;
+    wait_copy();
+    lanes_accept_mode(CHECK_VECTOR);
+  endtask
+
+  // Every quad accepted since start was answered within limit cycles
+  function automatic void check_answer_limit(input longint start, input int limit);
+    int longest = -1;
+    int worst = 0;
+    int count = 0;
+    gather_samples();
+    foreach (fig_accept[i]) begin
+      if (fig_accept[i] >= start) begin
+        count++;
+        if (fig_latency[i] > longest) begin
+          longest = fig_latency[i];
+          worst = i;
+        end
+      end
+    end
+    if (count == 0) begin
+      note_error("no quad answered in the stream");
+      return;
+    end
+    $display("cycle %0d: %0d quads of the stream answered within %0d cycles", cycle, count, longest);
+    if (longest > limit) begin
+      note_error($sformatf("lane %0d handle %06h accepted at cycle %0d answered after %0d cycles, limit %0d",
+                           fig_lane[worst], fig_handle[worst], fig_accept[worst], longest, limit));
+    end
+  endfunction
+
+  // rst_n falls 0 to 9 edges after a lane accepted a quad on a new handle, while its fetch is on the way to the
+  // AXI port. The L2 side is not reset and answers 3 cycles after each read. No read may be taken once rst_n
+  // is low, and quads on other new handles after the reset must get their own descriptors.
+  task automatic check_reset_before_read();
+    logic [383:0] quads [int];
+    int           handles [$];
+    int           lane;
+    int           first;
+    int           others [$];
+    int           taken;
+    int           resets = 0;
+    longint       start;
+    lanes_traffic(100, 100, 1);
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 3;
+    u_l2.arready_percent = 100;
+    u_l2.bursts = 1'b0;
+    quads_by_handle(quads);
+    foreach (quads[handle]) begin
+      handles.push_back(handle);
+    end
+    if (handles.size() < 5) begin
+      note_error($sformatf("only %0d handles for the reset before a read", handles.size()));
+      return;
+    end
+    read_reset_check = 1'b1;
+    for (int fall = 0; fall < 10; fall++) begin
+      lane = fall % 4;
+      wait_lanes_idle(3000);
+      start = cycle;
+      while (!u_l2.idle() && cycle - start < 1000) begin
+        @(negedge clk);
+      end
+
+      // Offer a handle that has not been fetched since the last reset
+      first = -1;
+      foreach (handles[i]) begin
+        if (first < 0 && u_l2.reads_of(handles[i]) == 0 && !lane_resident(lane, handles[i])) begin
+          first = handles[i];
+        end
+      end
+      if (first < 0) begin
+        note_error("no handle left that has not been fetched");
+        break;
+      end
+      @(negedge clk);
+      taken = lane_accepted(lane);
+      lane_queue_quad(lane, quads[first], CHECK_VECTOR, cycle + 1);
+      start = cycle;
+      while (lane_accepted(lane) == taken && cycle - start < 100) begin
+        @(negedge clk);
+      end
+
+      // Drop rst_n between edge fall and fall + 1, counted from the acceptance. The rule allows it only while
+      // the AXI port is idle, so a fall that comes after the read is left out.
+      repeat (fall) @(negedge clk);
+      if (!u_l2.idle() || u_l2.reads_of(first) > 0) begin
+        $display("cycle %0d: read of handle %06h taken within %0d edges, no reset", cycle, first, fall);
+        continue;
+      end
+      $display("cycle %0d: rst_n falls %0d edges after lane %0d accepted handle %06h", cycle, fall, lane, first);
+      resets++;
+      rst_n = 1'b0;
+      lanes_in_reset(1'b1);
+      repeat (8) @(posedge clk);
+      lanes_abort();
+      @(negedge clk);
+
+      // The L2 side keeps running, so only the count of reads restarts with the core
+      u_l2.reads = 0;
+      release_core(1'b1);
+
+      // Quads on four other handles that have no fetch since the reset, one per lane
+      others.delete();
+      foreach (handles[i]) begin
+        if (others.size() < 4 && handles[(i + fall) % handles.size()] != first) begin
+          others.push_back(handles[(i + fall) % handles.size()]);
+        end
+      end
+      @(negedge clk);
+      for (int other = 0; other < 4; other++) begin
+        lane_queue_quad(other, quads[others[other]], CHECK_VECTOR, cycle + 1);
+      end
+      wait_lanes_idle(3000);
+    end
+    read_reset_check = 1'b0;
+
+    // The read leaves the lane about ten edges after the acceptance, so most falls come before it
+    if (resets < 8) begin
+      note_error($sformatf("only %0d of 10 falls of rst_n came before the read", resets));
+    end
+  endtask
+
+  // presetn under a stream of fetches of new handles, with the L2 answering 1 cycle after each read. A fetch
+  // that the clk side let through under BASE_SET must read at the heap base of that copy, and one that meets
+  // the cleared copy fails without a read. The L2 model flags a read at any other address. It holds its read
+  // address channel around each presetn, so that reads decided under the old copy are still waiting when the
+  // cleared copy lands.
+  task automatic check_reads_across_copies(input int rounds);
+    logic [47:0] case_base = heap_base;
+    $display("cycle %0d: %0d settings resets under fetches of new handles", cycle, rounds);
+    lanes_traffic(100, 100, 1);
+    u_l2.latency_min = 1;
+    u_l2.latency_max = 1;
+    u_l2.arready_percent = 100;
+    u_l2.bursts = 1'b0;
+    misses_exact = 1'b0;
+    use_low_heap_base();
+    start_feed();
+    for (int round = 0; round < rounds; round++) begin
+      repeat ($urandom_range(60, 10)) @(negedge clk);
+      reset_settings_in_stream(1'b1);
+    end
+    repeat (100) @(negedge clk);
+    stop_feed(5000);
+    u_apb.write(STATUS, 32'h2);
+    heap_base = case_base;
+    program_heap();
+  endtask
+
+  // A fetch that fails for want of a heap base, among fetches of new handles whose replies keep coming from
+  // an L2 that answers 0 to 20 cycles after each read. The failed table must come within the same limit as
+  // every other. Whether a failure meets a full reply path depends on the moment, so the settings are reset
+  // several times, each followed by more of the stream than the limit.
+  task automatic check_failure_among_replies(input int windows);
+    logic [47:0] case_base = heap_base;
+    longint      start;
+    $display("cycle %0d: failed fetches among streaming replies", cycle);
+    lanes_traffic(100, 100, 1);
+    u_l2.latency_min = 0;
+    u_l2.latency_max = 20;
+    u_l2.arready_percent = 100;
+    u_l2.bursts = 1'b0;
+    misses_exact = 1'b0;
+    use_low_heap_base();
+    start = cycle;
+    start_feed();
+    repeat (200) @(negedge clk);
+    for (int window = 0; window < windows; window++) begin
+      reset_settings_in_stream(1'b0);
+      repeat (STREAM_ANSWER_LIMIT + 200) @(negedge clk);
+    end
+    stop_feed(20000);
+    check_answer_limit(start, STREAM_ANSWER_LIMIT);
+    u_apb.write(STATUS, 32'h2);
+    heap_base = case_base;
+    program_heap();
+  endtask
+
   // Registers against the core state
 
   task automatic check_counters();
@@ -1499,6 +1793,7 @@ module dar_tb;
     if (u_l2.error_replies == 0 && flagged) begin
       note_error("the L2 sent no error reply");
     end
+    check_failure_among_replies(3);
     if (checked_state) begin
       run_check();
     end
@@ -1627,6 +1922,7 @@ module dar_tb;
       wait_lanes_idle(20000);
     end
     check_short_reset();
+    check_reset_before_read();
   endtask
 
   task automatic run_apb();
@@ -1796,6 +2092,7 @@ module dar_tb;
     u_apb.check(LOOKUPS, 32'd0);
     u_apb.check(MISSES, 32'd0);
     run_phase(0);
+    check_reads_across_copies(4);
   endtask
 
   // Descriptor check

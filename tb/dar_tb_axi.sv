@@ -49,6 +49,7 @@ module dar_tb_axi (
   bit           quiet_check = 1'b0;
   bit           reread_check = 1'b1;
   bit           hold_replies = 1'b0;
+  bit           hold_requests = 1'b0;
   int           held_handle = -1;
   int           first_handle = -1;
   bit           bursts = 1'b0;
@@ -196,6 +197,18 @@ module dar_tb_axi (
 
   function automatic bit known(input int handle);
     return old_descriptor.exists(handle) || new_descriptor.exists(handle);
+  endfunction
+
+  // Serve a new handle with the descriptor and response of a handle of the case
+  function automatic void alias_handle(input int handle, input int original);
+    if (old_descriptor.exists(original)) begin
+      old_descriptor[handle] = old_descriptor[original];
+      old_error[handle] = old_error[original];
+    end
+    if (new_descriptor.exists(original)) begin
+      new_descriptor[handle] = new_descriptor[original];
+      new_error[handle] = new_error[original];
+    end
   endfunction
 
   function automatic logic [255:0] descriptor(input int handle, input bit after);
@@ -354,7 +367,7 @@ module dar_tb_axi (
       end
       held = axi_arvalid && !axi_arready;
       held_request = {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot};
-      axi_arready <= $urandom_range(99) < arready_percent;
+      axi_arready <= $urandom_range(99) < arready_percent && !hold_requests;
 
       // Hold replies back for a while and then let them go together
       if (burst_left > 0) begin
