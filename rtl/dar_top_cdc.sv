@@ -39,6 +39,7 @@ module dar_top_cdc (
   logic        read_request_sync;
   logic        read_take;
   logic        read_fresh;
+  logic        read_load;
   logic        error_ack_sync;
   logic        error_idle;
   logic        send_new;
@@ -133,8 +134,10 @@ module dar_top_cdc (
     end
   end
 
+  assign read_load = read_take && read_fresh;
+
   always_ff @(posedge clk) begin
-    if (read_take && read_fresh) begin
+    if (read_load) begin
       read_data <= counters[32*read_select +: 32];
     end
   end
@@ -190,7 +193,7 @@ module dar_top_cdc (
   logic check_read_loaded;
 
   always @(posedge clk) begin
-    check_read_loaded <= read_request_sync && (check_read_loaded || read_take);
+    check_read_loaded <= read_request_sync && (check_read_loaded || read_load);
   end
 
   // Check that read_data loads once per read request
@@ -198,7 +201,7 @@ module dar_top_cdc (
   // APB side may take it then.
   always @(posedge clk) begin
     if (checks_armed) begin
-      assert (!(read_take && check_read_loaded))
+      assert (!(read_load && check_read_loaded))
         else $error("read_data loaded again while its read request stayed up");
     end
   end
