@@ -901,9 +901,9 @@ module dar_tb;
   endfunction
 
   // A handle that no case uses, to see a fetch fail
-  function automatic logic [383:0] unused_quad(input int lane);
+  function automatic logic [383:0] unused_quad(input int lane, input int offset = 0);
     logic [383:0] vector = '0;
-    int           handle = 24'hF0_0000 + 24'h1F3 * lane;
+    int           handle = 24'hF0_0000 + 24'h1F3 * lane + offset;
     while (u_l2.known(handle) || lane_resident(lane, handle)) begin
       handle++;
     end
@@ -1564,6 +1564,103 @@ module dar_tb;
     program_heap();
   endtask
 
+  // A fetch that fails without a read, behind 0 to 7 fetches whose replies are held. The held fetches keep
+  // their miss table entries, so the failing fetch takes the entry after them, and FAIL must hold its handle,
+  // not that of a held fetch.
+  task automatic check_failed_entries();
+    logic [383:0] usable [$];
+    logic [383:0] vector;
+    logic [31:0]  status;
+    logic [31:0]  fail;
+    string        ids;
+    int           lane;
+    int           failing;
+    int           polls;
+    longint       start;
+    $display("cycle %0d: failed fetches behind held reads", cycle);
+    for (int source = 0; source < 4; source++) begin
+      for (int index = 0; index < lane_count(source); index++) begin
+        if (served_vector(lane_vector(source, index))) begin
+          usable.push_back(lane_vector(source, index));
+        end
+      end
+    end
+    if (usable.size() == 0) begin
+      note_error("no quad of the case to hold on the miss table");
+      return;
+    end
+    for (int held = 0; held < 8; held++) begin
+
+      // Fetches of new handles whose replies wait, spread over the lanes
+      wait_lanes_idle(3000);
+      start = cycle;
+      while (!u_l2.idle() && cycle - start < 1000) begin
+        @(negedge clk);
+      end
+      u_l2.hold_replies = 1'b1;
+      @(negedge clk);
+      for (int quad = 0; quad < held; quad++) begin
+        vector = fresh_quad(usable[(8 * held + quad) % usable.size()]);
+        lane_queue_quad(quad % 4, vector, CHECK_VECTOR, cycle + 1);
+      end
+      start = cycle;
+      while (u_l2.outstanding.size() < held && cycle - start < 1000) begin
+        @(negedge clk);
+      end
+      if (u_l2.outstanding.size() != held) begin
+        note_error($sformatf("%0d of %0d reads held", u_l2.outstanding.size(), held));
+      end
+      ids = "";
+      foreach (u_l2.outstanding[i]) begin
+        ids = $sformatf("%s %0d", ids, u_l2.outstanding[i].id);
+      end
+
+      // Clear the heap base with the reads outstanding
+      @(negedge pclk);
+      presetn = 1'b0;
+      base_written = 1'b0;
+      repeat (4) @(negedge pclk);
+      presetn = 1'b1;
+      wait_copy();
+      u_apb.check(STATUS, 32'h0, 32'h6);
+      u_apb.check(FAIL, 32'd0);
+      u_l2.forbid_reads = 1'b1;
+
+      // Miss on a handle that nothing serves, on a lane with at most one held quad
+      @(negedge clk);
+      lane = held % 4;
+      vector = unused_quad(lane, 24'h1_0000 * (held + 1));
+      failing = int'(vector[375:352]);
+      u_l2.disturb(failing);
+      lane_queue_quad(lane, vector, CHECK_FAILED, cycle + 1);
+
+      // The answer may wait behind a held quad, so poll for the report
+      polls = 0;
+      u_apb.read(STATUS, status);
+      while (!status[ERROR] && polls < 16) begin
+        u_apb.read(STATUS, status);
+        polls++;
+      end
+      u_apb.read(FAIL, fail);
+      if (!status[ERROR]) begin
+        note_error($sformatf("no STATUS.ERROR after the fetch of %06h behind %0d held reads", failing, held));
+      end else if (int'(fail[23:0]) != failing) begin
+        note_error($sformatf("FAIL %06h, but the fetch of %06h failed behind held reads on IDs%s", fail[23:0],
+                             failing, ids));
+      end else begin
+        $display("cycle %0d: fetch of %06h on lane %0d failed behind held reads on IDs%s, FAIL %06h", cycle,
+                 failing, lane, held > 0 ? ids : " none", fail[23:0]);
+      end
+      u_apb.write(STATUS, 32'h2);
+
+      // Release the held replies, which must not fail
+      u_l2.hold_replies = 1'b0;
+      wait_lanes_idle(3000);
+      u_apb.check(STATUS, 32'h0, 32'h6);
+      program_heap();
+    end
+  endtask
+
   // Registers against the core state
 
   task automatic check_counters();
@@ -2139,6 +2236,7 @@ module dar_tb;
     u_apb.check(LOOKUPS, lookups);
     u_apb.check(MISSES, misses);
     program_heap();
+    check_failed_entries();
 
     // Invalidate all, then the same quads fetch again
     $display("cycle %0d: invalidate", cycle);
