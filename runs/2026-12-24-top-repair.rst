@@ -109,18 +109,29 @@ lowpower (lines from ``tb/run_bench.sh`` on the base RTL):
        port ``FETCHES read under the core reset: 0 with no pslverr, expected
        28``
 
+A seventh check in ``apb`` (``check_failed_entries``) answers a mutant that
+survived the mends: ``u_axi.fail_id[1]`` stuck at 0 in the error report's
+handle select. A fetch fails without a read behind 0 to 7 held reads, so it
+takes each miss table entry in turn, and ``FAIL`` must hold its handle. On a
+local copy of the RTL with that mutant (not committed) it failed on entries 2,
+3, 6 and 7 (``BENCH ERROR cycle 5089: FAIL 413ab1, but the fetch of f303e6
+failed behind held reads on IDs 0 1``), and it passes on the RTL in base,
+final and checked (unoptimised Verilator builds of the ``apb`` run).
+
 Tests of defects 5 and 6 rest on their assertions, because the port outcome
 depends on where a ``pclk`` edge falls. Gate-level simulation has no
 assertions, so there these two runs check only the port outcome.
 
-On the mended RTL, ``signoff run --only lock,design,bench,mutants,coverage``
-(the CI checks) of ``dar_top`` base: bench 16 of 16, coverage 3 of 3,
-mutants 2 of 2 items passed, ``table_fill_cycles`` 14 and
-``queued_table_fill_cycles`` 26 as before. One new survivor is listed,
-``u_axi.fail_id[1]`` stuck at 0 in the error report's handle select, which no
-run checks for failed fetches of entries 2, 3, 6 or 7. The survivors 12
-(``reply_ready``), 25 (swizzle-3 compare) and 91 (``u_apb.copy_start``) are
-as before.
+On the mended RTL, before that seventh check, ``make ci-function-<level>``
+(``signoff run --only lock,design,bench,mutants,coverage``, the CI checks)
+passed for ``dar_top`` base, checked and lowpower, ``dar_lane`` base and
+final, and ``dar_desc``, with ``table_fill_cycles`` 14 and
+``queued_table_fill_cycles`` 26 as before. Their survivors were the
+``fail_id[1]`` mutant above and those listed before (``reply_ready`` in
+``dar_desc``, the swizzle-3 compare, ``u_apb.copy_start``, and four in the final
+lane's match and input stages). With the seventh check, ``signoff run --only
+design,bench`` passed for ``dar_top`` base, checked and lowpower and
+``dar_lane`` final.
 
 Layout
 ------
