@@ -1,8 +1,8 @@
 name,figure,value
 dar_desc,bench_hit_latency_cycles,8
 dar_desc,bench_hit_quads_per_lane_cycle,1
-dar_desc,bench_hit_window_end_ns,924
-dar_desc,bench_hit_window_start_ns,539
+dar_desc,bench_hit_window_end_ns,922
+dar_desc,bench_hit_window_start_ns,537
 dar_desc,bench_queued_table_fill_cycles,26
 dar_desc,bench_table_fill_cycles,14
 dar_desc,cell_area_um2,2483.13
@@ -12,7 +12,7 @@ dar_desc,excepted_endpoints,0
 dar_desc,exceptions,1
 dar_desc,hold_slack_ns,0.006185
 dar_desc,period_ns,0.937
-dar_desc,power_mw,54.5069
+dar_desc,power_mw,54.5003
 dar_desc,setup_slack_ns,0.006995
 dar_desc,synth_cells,14498
 dar_desc,timed_endpoints,13594
