@@ -141,12 +141,36 @@ The partitions were built again from synthesis in a new build folder
 was gone. ``dar_desc`` signed off with ``--record``: SIGNOFF PASS, 28 passed,
 setup +7.0 ps and hold +6.2 ps, equal to release 1.2. The lanes' routed
 hold ECO (``eco_hold.tcl``) needed a second detailed route after
-``DRT-1231`` on scan pins beside the new buffers, and the lanes were still in
-it when this record was written, so their abstracts, the base top, the final
-top's drop-in and the checked top's metal-only stage were not built. The top's
-synthesis on the mended RTL has 12,561 cells (1,668.2 µm²), and the early
-sign-off run on it passed ``exceptions``, ``constrained`` and ``sdc``.
+``DRT-1231`` on scan pins beside the new buffers, and both lanes were routed
+and abstracted at 21:42 (base) and about 22:15 (final). The top's synthesis on
+the mended RTL has 12,561 cells (1,668.2 µm²), and the early sign-off run on
+it passed ``exceptions``, ``constrained`` and ``sdc``. The base top then
+reached detailed routing (``make top-route``):
 
-Not done in this run: the routed base, final and checked tops, their sign-off
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, SS
+     - Hold WNS, FF
+     - ``clk`` insertion SS / FF
+     - Other
+   * - Tree (``cts_summary.txt``)
+     - +13.1 ps
+     - +15.0 ps
+     - 491.6 / 300.3 ps
+     - 370 hold buffers
+   * - Global route (``grt_summary.txt``)
+     - +5.3 ps
+     - +15.0 ps
+     - 504.2 / 308.7 ps
+     - 0 overflow, 15,861 cells, 79% utilization at placement
+
+The new path from the ``rst_n`` pin to ``axi_arvalid`` (an ``AND2x2`` and the
+port buffers) had +130.2 ps of slack at global route, against 937 ps less the
+515 ps output budget.
+
+The detailed route of the base top was running when this record was
+written. Not done in this run: the routed base, final and checked tops, their sign-off
 and the own checks (scan flush, reset-x, flat timing, targets) of the three
 states, and the lowpower top (not built before either).

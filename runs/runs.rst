@@ -691,6 +691,17 @@ blank until a run reaches global or detailed routing.
      - 5
      -
      - ``2026-12-24-lowpower.rst``
+   * - 2026-12-24
+     - ``de31da7``
+     - ``dar_top`` base, mended top RTL
+     - global route (detailed route not finished)
+     - +5.3
+     - 0
+     - +15.0
+     - 0
+     -
+     - 56,889 (design area at placement)
+     - ``2026-12-24-top-repair.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.
