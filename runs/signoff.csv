@@ -38,8 +38,8 @@ dar_desc-lowpower,timed_endpoints,13616
 dar_desc-lowpower,wire_length_um,229944
 dar_lane-base,bench_hit_latency_cycles,8
 dar_lane-base,bench_hit_quads_per_lane_cycle,1
-dar_lane-base,bench_hit_window_end_ns,924
-dar_lane-base,bench_hit_window_start_ns,539
+dar_lane-base,bench_hit_window_end_ns,922
+dar_lane-base,bench_hit_window_start_ns,537
 dar_lane-base,bench_queued_table_fill_cycles,26
 dar_lane-base,bench_table_fill_cycles,14
 dar_lane-base,cell_area_um2,3749.89
@@ -49,8 +49,8 @@ dar_lane-base,excepted_endpoints,0
 dar_lane-base,exceptions,1
 dar_lane-base,hold_slack_ns,0.004846
 dar_lane-base,period_ns,0.937
-dar_lane-base,power_mw,12.9276
-dar_lane-base,setup_slack_ns,0.00435
+dar_lane-base,power_mw,12.9679
+dar_lane-base,setup_slack_ns,0.005145
 dar_lane-base,synth_cells,18720
 dar_lane-base,timed_endpoints,24222
 dar_lane-base,wire_length_um,163511
