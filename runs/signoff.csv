@@ -56,8 +56,8 @@ dar_lane-base,timed_endpoints,24222
 dar_lane-base,wire_length_um,163511
 dar_lane-final,bench_hit_latency_cycles,9
 dar_lane-final,bench_hit_quads_per_lane_cycle,1
-dar_lane-final,bench_hit_window_end_ns,926
-dar_lane-final,bench_hit_window_start_ns,540
+dar_lane-final,bench_hit_window_end_ns,924
+dar_lane-final,bench_hit_window_start_ns,538
 dar_lane-final,bench_queued_table_fill_cycles,26
 dar_lane-final,bench_table_fill_cycles,14
 dar_lane-final,cell_area_um2,4046.55
@@ -67,7 +67,7 @@ dar_lane-final,excepted_endpoints,0
 dar_lane-final,exceptions,1
 dar_lane-final,hold_slack_ns,0.005714
 dar_lane-final,period_ns,0.937
-dar_lane-final,power_mw,13.5513
+dar_lane-final,power_mw,13.5754
 dar_lane-final,setup_slack_ns,0.003528
 dar_lane-final,synth_cells,20607
 dar_lane-final,timed_endpoints,25263
