@@ -92,6 +92,11 @@ ECO_PORT_TOLERANCE_dar_lane_final = 40
 # tree came out 375.0 ps slow and 234.8 ps fast with both root buffers SLVT already, past its fast target.
 ECO_CUT_TARGETS_dar_lane_final = $(LANE_INSERTION)
 ECO_EXTRA_dar_lane_final = $(addprefix $(FLOW_DIR)/tcl/,eco_session.tcl eco_cut_trim.tcl eco_port_skew.tcl)
+# Setup margin (ps) of the paths from the top's data inputs on the routed database, for the top only
+# (eco_input_setup.tcl): flat timing with the partitions counts port budgets from a register 28.6 ps later at SS
+# than the top's own run, and the rebuilt base top's first routed run missed there by 14.3 ps on axi_rdata[85].
+ECO_INPUT_MARGIN_dar_top_base = 40
+ECO_EXTRA_dar_top_base = $(FLOW_DIR)/tcl/eco_input_setup.tcl
 
 ROUTE_SETTINGS =
 
@@ -208,7 +213,8 @@ $$($(1)_RES)/6_final.gds: $$($(1)_RES)/6_1_routed.odb $(FLOW_DIR)/tcl/eco_repair
 		$(FLOW_DIR)/tcl/eco_apply.tcl \
 		$(FLOW_DIR)/tcl/eco_trim.tcl $(FLOW_DIR)/tcl/eco_hold.tcl $(FLOW_DIR)/tcl/clock_tools.tcl \
 		$(ECO_EXTRA_$(2)_$(3))
-	rm -f $$($(1)_RES)/6_final* $$($(1)_RES)/6_1_merged.gds $$($(1)_RES)/6_eco_trim.txt $$($(1)_RES)/6_eco_hold_swaps.txt
+	rm -f $$($(1)_RES)/6_final* $$($(1)_RES)/6_1_merged.gds $$($(1)_RES)/6_eco_trim.txt $$($(1)_RES)/6_eco_hold_swaps.txt \
+		$$($(1)_RES)/6_eco_input_swaps.txt
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim \
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc CTS_ROOT_PORT=clk $(CTS_LEVEL_$(2))
 	$(if $(ECO_CUT_TARGETS_$(2)_$(3)),$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_cut_trim.tcl \
@@ -225,6 +231,11 @@ $$($(1)_RES)/6_final.gds: $$($(1)_RES)/6_1_routed.odb $(FLOW_DIR)/tcl/eco_repair
 		FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc ECO_HOLD_TRIGGER_PS=3 ECO_HOLD_MARGIN_PS=6
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply_hold \
 		ECO_APPLY_DB=6_1_fill.odb ECO_APPLY_SWAPS=6_eco_hold_swaps.txt
+	$(if $(ECO_INPUT_MARGIN_$(2)_$(3)),$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_input_setup.tcl \
+		RUN_LOG_NAME_STEM=6_eco_input FUNC_SDC=$(PROJECT_ROOT)/constraints/$(2)_func.sdc \
+		ECO_INPUT_MARGIN_PS=$(ECO_INPUT_MARGIN_$(2)_$(3)))
+	$(if $(ECO_INPUT_MARGIN_$(2)_$(3)),$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/eco_apply.tcl \
+		RUN_LOG_NAME_STEM=6_eco_apply_input ECO_APPLY_DB=6_1_fill.odb ECO_APPLY_SWAPS=6_eco_input_swaps.txt)
 	$$($(1)_ORFS) $(ROUTE_SETTINGS) do-6_final.sdc do-6_report do-gds
 
 # Timing on extracted parasitics at each corner, and a picture of the routed level
