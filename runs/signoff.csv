@@ -92,23 +92,23 @@ dar_lane-metal,timed_endpoints,25263
 dar_lane-metal,wire_length_um,179915
 dar_top-base,bench_hit_latency_cycles,8
 dar_top-base,bench_hit_quads_per_lane_cycle,1
-dar_top-base,bench_hit_window_end_ns,924
-dar_top-base,bench_hit_window_start_ns,539
+dar_top-base,bench_hit_window_end_ns,922
+dar_top-base,bench_hit_window_start_ns,537
 dar_top-base,bench_queued_table_fill_cycles,26
 dar_top-base,bench_table_fill_cycles,14
-dar_top-base,cell_area_um2,2140.96
+dar_top-base,cell_area_um2,2215.21
 dar_top-base,core_area_um2,72443.2
 dar_top-base,die_area_um2,73678.8
 dar_top-base,excepted_endpoints,624
-dar_top-base,exceptions,20
-dar_top-base,hold_slack_ns,0.005696
+dar_top-base,exceptions,21
+dar_top-base,hold_slack_ns,0.005251
 dar_top-base,max_delays_ns,0.937
 dar_top-base,period_ns,0.937
-dar_top-base,power_mw,110.261
-dar_top-base,setup_slack_ns,0.01655
-dar_top-base,synth_cells,11940
-dar_top-base,timed_endpoints,14918
-dar_top-base,wire_length_um,131454
+dar_top-base,power_mw,110.482
+dar_top-base,setup_slack_ns,0.007592
+dar_top-base,synth_cells,12556
+dar_top-base,timed_endpoints,15065
+dar_top-base,wire_length_um,138062
 dar_top-checked,bench_hit_latency_cycles,9
 dar_top-checked,bench_hit_quads_per_lane_cycle,1
 dar_top-checked,bench_hit_window_end_ns,926
