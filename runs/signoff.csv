@@ -130,20 +130,20 @@ dar_top-checked,timed_endpoints,15110
 dar_top-checked,wire_length_um,131882
 dar_top-final,bench_hit_latency_cycles,8
 dar_top-final,bench_hit_quads_per_lane_cycle,1
-dar_top-final,bench_hit_window_end_ns,924
-dar_top-final,bench_hit_window_start_ns,539
+dar_top-final,bench_hit_window_end_ns,922
+dar_top-final,bench_hit_window_start_ns,537
 dar_top-final,bench_queued_table_fill_cycles,26
 dar_top-final,bench_table_fill_cycles,14
-dar_top-final,cell_area_um2,2140.96
+dar_top-final,cell_area_um2,2215.21
 dar_top-final,core_area_um2,72443.2
 dar_top-final,die_area_um2,73678.8
 dar_top-final,excepted_endpoints,624
-dar_top-final,exceptions,18
-dar_top-final,hold_slack_ns,0.001944
+dar_top-final,exceptions,19
+dar_top-final,hold_slack_ns,0.005251
 dar_top-final,max_delays_ns,0.937
 dar_top-final,period_ns,0.937
-dar_top-final,power_mw,112.762
-dar_top-final,setup_slack_ns,0.01655
-dar_top-final,synth_cells,11940
-dar_top-final,timed_endpoints,15110
-dar_top-final,wire_length_um,131454
+dar_top-final,power_mw,112.919
+dar_top-final,setup_slack_ns,0.007593
+dar_top-final,synth_cells,12556
+dar_top-final,timed_endpoints,15257
+dar_top-final,wire_length_um,138062
