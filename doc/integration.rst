@@ -225,7 +225,7 @@ mean arrival at its registers.
    * - SS, 0.63 V, 100 °C
      - 365 ps ±10 ps
      - 320 ps ±10 ps
-     - 468.1 ps
+     - 461.5 ps
    * - TT
      - no target
      - no target
@@ -233,23 +233,34 @@ mean arrival at its registers.
    * - FF
      - 222 ps ±10 ps
      - 199 ps ±10 ps
-     - 287.6 ps
+     - 283.0 ps
 
 Only the SS targets are built by padding. The FF targets are those of the
 padded and routed trees. The typical corner has no target, because it serves
 only the partitions' abstracts.
 
 ``T`` is the mean arrival at the top's own ``clk`` registers in the routed base
-top, from the flow's final report on extracted parasitics in the release 1.1
-run (``runs/2026-12-23-release11.rst``), with the constraints' ``BUFx2`` driving
-the ``clk`` pin. The top's registers span 448.1 to 489.4 ps at SS and 273.6 to
-302.3 ps at FF. ``pclk`` has a tree of its own and is not balanced to ``clk``.
-Its registers stand at 95.4 ps at SS and 56.1 ps at FF (89.9 to 99.8 ps and
-50.5 to 60.3 ps). Release 1.0's top, without spares, had ``T`` = 461.7 / 283.2
-ps (``runs/2026-12-22-clean.rst``). The final revision keeps the base top's trees, so it has the
-same ``T`` within the lanes' tolerance.
+top, from the flow's final report on extracted parasitics of the top built on
+the repaired top RTL (``runs/2026-12-24-top-repair.rst``), with the
+constraints' ``BUFx2`` driving the ``clk`` pin. The top's registers span 447.0
+to 475.4 ps at SS and 272.3 to 296.6 ps at FF. ``pclk`` has a tree of its own
+and is not balanced to ``clk``. Its registers stand at 92.7 ps at SS and
+54.5 ps at FF (89.3 to 95.4 ps and 50.8 to 57.3 ps). The final revision keeps
+the base top's trees, so it has the same ``T`` within the lanes' tolerance.
 
-The partitions' figures after routing, from the same record: the base lane
+The constraints count each port budget from the register nearest the mean
+arrival of every register that they see. Timed with the partitions flat
+(``make flat-timing``), that mean includes the partitions' registers, which
+stand at 481.4 to 492.3 ps at SS (the lanes' means) and 482.5 ps
+(``dar_desc``), so that the top's own registers are 27.0 ps early against the
+lanes' mean. The tree stage had estimated them at 491.6 ps; their routed clock
+wires came out faster. The register nearest the flat mean launched the inputs
+28.6 ps later than in the top's own timing, and the top's routed stage keeps
+40 ps of setup on every path from a data input at SS for that
+(``flow/tcl/eco_input_setup.tcl``).
+
+The partitions' figures after routing, from the release 1.1 record and equal in
+the rebuild of ``runs/2026-12-24-top-repair.rst``: the base lane
 366.0 / 217.8 ps and ``dar_desc`` 322.3 / 193.8 ps (SS / FF). The final lane
 stands at 367.9 / 222.9 ps, +1.9 / +5.1 ps from the base lane, inside the
 lanes' ±10 ps target at both corners. In release 1.0 the figures were 364.9 /

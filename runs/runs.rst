@@ -702,6 +702,39 @@ blank until a run reaches global or detailed routing.
      -
      - 56,889 (design area at placement)
      - ``2026-12-24-top-repair.rst``
+   * - 2026-12-25
+     - ``977333a``
+     - ``dar_top`` base, mended top RTL
+     - routed, with the input-path stage; SIGNOFF PASS (``--record``)
+     - +7.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 2,215
+     - ``2026-12-24-top-repair.rst``
+   * - 2026-12-25
+     - ``977333a``
+     - ``dar_top`` final, drop-in on it
+     - routed (drop-in); SIGNOFF PASS (``--record``)
+     - +7.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 2,215
+     - ``2026-12-24-top-repair.rst``
+   * - 2026-12-25
+     - ``977333a``
+     - ``dar_top`` checked, metal-only on it
+     - routed (metal only); SIGNOFF PASS (``--record``)
+     - +7.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 2,215
+     - ``2026-12-24-top-repair.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.

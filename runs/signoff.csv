@@ -111,23 +111,23 @@ dar_top-base,timed_endpoints,15065
 dar_top-base,wire_length_um,138062
 dar_top-checked,bench_hit_latency_cycles,9
 dar_top-checked,bench_hit_quads_per_lane_cycle,1
-dar_top-checked,bench_hit_window_end_ns,926
-dar_top-checked,bench_hit_window_start_ns,540
+dar_top-checked,bench_hit_window_end_ns,924
+dar_top-checked,bench_hit_window_start_ns,538
 dar_top-checked,bench_queued_table_fill_cycles,26
 dar_top-checked,bench_table_fill_cycles,14
-dar_top-checked,cell_area_um2,2140.96
+dar_top-checked,cell_area_um2,2215.21
 dar_top-checked,core_area_um2,72443.2
 dar_top-checked,die_area_um2,73678.8
 dar_top-checked,excepted_endpoints,624
-dar_top-checked,exceptions,18
-dar_top-checked,hold_slack_ns,0.001944
+dar_top-checked,exceptions,19
+dar_top-checked,hold_slack_ns,0.005251
 dar_top-checked,max_delays_ns,0.937
 dar_top-checked,period_ns,0.937
-dar_top-checked,power_mw,112.773
-dar_top-checked,setup_slack_ns,0.01655
-dar_top-checked,synth_cells,11984
-dar_top-checked,timed_endpoints,15110
-dar_top-checked,wire_length_um,131882
+dar_top-checked,power_mw,112.928
+dar_top-checked,setup_slack_ns,0.007593
+dar_top-checked,synth_cells,12318
+dar_top-checked,timed_endpoints,15257
+dar_top-checked,wire_length_um,138451
 dar_top-final,bench_hit_latency_cycles,8
 dar_top-final,bench_hit_quads_per_lane_cycle,1
 dar_top-final,bench_hit_window_end_ns,922
