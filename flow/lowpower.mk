@@ -65,6 +65,9 @@ GRT_EXTRA_dar_desc_lowpower = $(FLOW_DIR)/tcl/grt_clock_layers.tcl
 # 217.9 ps at global route against 325.0 / 198.3 ps after its tree step (the released one moved 14.6 ps).
 ECO_CUT_TARGETS_dar_desc_lowpower = $(DESC_INSERTION)
 ECO_EXTRA_dar_desc_lowpower = $(addprefix $(FLOW_DIR)/tcl/,eco_session.tcl eco_cut_trim.tcl)
+# The lowpower top keeps the base top's setup margin on its input paths (eco_input_setup.tcl)
+ECO_INPUT_MARGIN_dar_top_lowpower = $(ECO_INPUT_MARGIN_dar_top_base)
+ECO_EXTRA_dar_top_lowpower = $(ECO_EXTRA_dar_top_base)
 
 LOWPOWER_ABSTRACTS := $(BUILD_DIR)/abstract/dar_lane-lowpower/dar_lane.lef \
 	$(BUILD_DIR)/abstract/dar_desc-lowpower/dar_desc.lef
