@@ -303,4 +303,11 @@ among the worst; the worst setup path at SS was inside ``dar_desc``
 (``u_desc/u_lookup.compare_handle[2]`` to ``u_desc/u_store0.u_macro``).
 
 Not done in this run: a release run from a clean checkout, and the lowpower
-top (not built before either).
+top (not built before either). ``duplicates`` lists the swap loop of
+``eco_input_setup.tcl`` as the same shape as ``eco_setup_swaps`` in
+``eco_vt.tcl`` (about 20 lines); one procedure with a list of start points would
+serve both, but ``eco_vt.tcl`` is an input of every level's routed stage, and
+the change was left for a run that builds every level again.
+
+``.ci/run`` passed on a clean clone of ``977333a`` with an empty ``HOME``
+(66 min, at low priority beside the three tops' sign-off runs).
