@@ -166,7 +166,8 @@ carry 5 fF in the block's sign-off (``signoff/dar_top.limits.toml``).
      - ``scan_en`` is held at 0, and the chains are timed in the shift mode
 
 In the shift mode the data and scan ports are budgeted 2.5 ns each way on the
-10 ns scan clocks, and ``scan_en`` is held at 1.
+10 ns scan clocks, ``scan_en`` is held at 1, and ``rst_n`` is held high while
+the chains shift.
 
 The block's SDC (``constraints/dar_top_func.sdc`` and ``dar_top_shift.sdc``)
 counts these budgets with the procedure ``at_mean_arrival`` from

@@ -496,8 +496,9 @@ Core reset alone (``rst_n``)
   reset pipeline, so after ``rst_n`` falls, ``quad*_ready`` and
   ``addr*_valid`` are low from the 4th rising ``clk`` edge and
   ``axi_rready`` from the 5th. At power-on these outputs are undefined until
-  then. A counter read that a core reset overlaps returns the value taken
-  before the reset or completes with ``apb_pslverr`` high.
+  then. A counter read that a core reset overlaps returns the addressed
+  counter's value from before the reset or from after it, or completes with
+  ``apb_pslverr`` high.
 
 APB reset alone (``presetn``)
   The ``pclk`` side registers are reset: the heap base, ``BASE_SET``,

@@ -381,8 +381,10 @@ Top
    * - AXI4 reader
      - One read of one 32-byte beat per fetch, at the heap base plus 32 times
        the handle, with register slices at the west edge. Replies may return
-       out of order across IDs. A fetch that failed without a read takes the
-       reply register ahead of read replies.
+       out of order across IDs. While failed fetches (a fetch that failed
+       without a read) and read replies both wait, they take the reply
+       register in turn, and failed fetches are served round robin from the
+       entry after the last one served.
    * - Fill broadcast
      - Registers each table beat with the lane mask and slots and drives the
        fill bus. A table is four consecutive beats.

@@ -93,6 +93,8 @@ module dar_top_axi (
   logic         reply_free;
   logic         reply_from_read;
   logic [2:0]   fail_id;
+  logic [2:0]   fail_last_id;
+  logic         read_turn;
   logic [2:0]   error_id;
   logic         reply_data_clk;
   logic         unused_response;
@@ -247,24 +249,36 @@ module dar_top_axi (
     r_skid_error <= axi_rresp[1];
   end
 
-  // Pick the first entry whose fetch failed without a read
+  // Pick the next entry whose fetch failed without a read, after the last one served
   always_comb begin
-    fail_id = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (fail_pending[e]) begin
-        fail_id = 3'(e);
+    fail_id = fail_last_id;
+    for (int i = ENTRIES; i >= 1; i--) begin
+      if (fail_pending[3'(fail_last_id + 3'(i))]) begin
+        fail_id = fail_last_id + 3'(i);
       end
     end
   end
 
-  // Forward a failed fetch, or else a read reply, to the descriptor partition
+  // Forward a failed fetch or a read reply to the descriptor partition, in turn when both wait
   // A failure waits for an empty reply register, so that reply_ready does not
-  // reach the miss table, and read replies hold back meanwhile so that the
+  // reach the miss table, and a read reply holds back meanwhile so that the
   // register empties while replies stream.
   assign reply_free = !reply_valid || reply_ready;
-  assign fail_issue = fail_pending != '0 && !reply_valid;
-  assign reply_from_read = r_main_valid && reply_free && fail_pending == '0;
+  assign fail_issue = fail_pending != '0 && !reply_valid && !(r_main_valid && read_turn);
+  assign reply_from_read = r_main_valid && reply_free && (fail_pending == '0 || read_turn);
   assign fail_issue_id = fail_id;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fail_last_id <= '0;
+      read_turn <= 1'b0;
+    end else if (fail_issue) begin
+      fail_last_id <= fail_id;
+      read_turn <= 1'b1;
+    end else if (reply_from_read) begin
+      read_turn <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

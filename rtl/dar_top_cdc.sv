@@ -38,8 +38,6 @@ module dar_top_cdc (
   logic        settings_fresh_take;
   logic        read_request_sync;
   logic        read_take;
-  logic        read_fresh;
-  logic        read_load;
   logic        error_ack_sync;
   logic        error_idle;
   logic        send_new;
@@ -111,33 +109,21 @@ module dar_top_cdc (
   end
 
   // Capture the selected counter
-  // A request that is up when the core leaves reset may have been acknowledged
-  // before it, so its value stays as it was while the APB side takes it. It is
-  // acknowledged without a capture, as the settings copy is.
-  assign read_take = read_request_sync && !read_ack;
+  // read_ack has no core reset and falls only with the request, so that a value
+  // acknowledged before a core reset stays as it was while the APB side takes it.
+  // A request that reaches the core during the reset is taken after it.
+  assign read_take = read_request_sync && !read_ack && reset_n;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_fresh <= 1'b0;
-    end else if (!read_request_sync) begin
-      read_fresh <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_ack <= 1'b0;
-    end else if (read_take) begin
+    if (read_take) begin
       read_ack <= 1'b1;
     end else if (!read_request_sync) begin
       read_ack <= 1'b0;
     end
   end
 
-  assign read_load = read_take && read_fresh;
-
   always_ff @(posedge clk) begin
-    if (read_load) begin
+    if (read_take) begin
       read_data <= counters[32*read_select +: 32];
     end
   end
@@ -193,7 +179,7 @@ module dar_top_cdc (
   logic check_read_loaded;
 
   always @(posedge clk) begin
-    check_read_loaded <= read_request_sync && (check_read_loaded || read_load);
+    check_read_loaded <= read_request_sync && (check_read_loaded || read_take);
   end
 
   // Check that read_data loads once per read request
@@ -201,7 +187,7 @@ module dar_top_cdc (
   // APB side may take it then.
   always @(posedge clk) begin
     if (checks_armed) begin
-      assert (!(read_load && check_read_loaded))
+      assert (!(read_take && check_read_loaded))
         else $error("read_data loaded again while its read request stayed up");
     end
   end
