@@ -44,6 +44,13 @@ module dar_tb;
   // two misses outstanding and the top eight fetches, and the longest answer seen is about 400 cycles.
   localparam int STREAM_ANSWER_LIMIT = 800;
 
+  // Longest answer to a quad in a stream of fetches with the L2 answering 30 to 300 cycles after each read. A
+  // lane holds at most two misses and returns in order, so a quad waits for at most two tables in series. Each
+  // comes at most the L2's latency after its read and queues behind the tables of the other seven miss table
+  // entries, and each of those eight tables takes at most the table fill bound.
+  localparam int SLOW_L2_LATENCY = 300;
+  localparam int SLOW_STREAM_ANSWER_LIMIT = 2 * (SLOW_L2_LATENCY + 8 * TABLE_FILL_BOUND);
+
   // From power-on, rst_n needs 5 clk edges (two synchronizer flops, the top's reset pipeline and the
   // output's own flop) to reach every control output. Until then the outputs show the state the flops
   // powered up in, so the lanes judge none of them.
@@ -72,6 +79,7 @@ module dar_tb;
   bit          misses_exact = 1'b1;
   bit          read_reset_check = 1'b0;
   bit          feeding = 1'b0;
+  realtime     clk_rise = 0.0;
 
   // Lane wiring
   logic         quad_valid [4];
@@ -326,6 +334,7 @@ module dar_tb;
 
   always @(posedge clk) begin
     cycle++;
+    clk_rise = $realtime;
   end
 
   // Flag a read that the L2 takes at an edge at which rst_n is low
@@ -1564,6 +1573,54 @@ module dar_tb;
     program_heap();
   endtask
 
+  // presetn under a stream of fetches of new handles from an L2 that answers 30 to 300 cycles after each read,
+  // with the heap base left cleared for ten times the answer limit. Replies of the reads sent before presetn and
+  // the tables of the fetches that fail after it must reach their lanes while the base stays cleared, so every
+  // quad of the stream keeps to the limit.
+  task automatic check_answers_without_base();
+    logic [47:0] case_base = heap_base;
+    longint      start;
+    $display("cycle %0d: heap base left cleared under a stream of slow fetches", cycle);
+    lanes_traffic(100, 100, 1);
+    u_l2.latency_min = 30;
+    u_l2.latency_max = SLOW_L2_LATENCY;
+    u_l2.arready_percent = 100;
+    u_l2.bursts = 1'b0;
+    misses_exact = 1'b0;
+    use_low_heap_base();
+    start = cycle;
+    start_feed();
+
+    // Clear the settings with every entry's read in flight
+    repeat (600) @(negedge clk);
+    $display("cycle %0d: presetn under the stream", cycle);
+    @(negedge pclk);
+    presetn = 1'b0;
+    base_written = 1'b0;
+    u_l2.unsettle_all();
+    lanes_accept_mode(CHECK_OR_FAILED);
+    lanes_relax(CHECK_OR_FAILED);
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    wait_copy();
+
+    // Leave the base cleared, then write it again
+    repeat (10 * SLOW_STREAM_ANSWER_LIMIT) @(negedge clk);
+    $display("cycle %0d: heap base written again", cycle);
+    u_apb.write(HEAP_LO, heap_base[31:0]);
+    base_written = 1'b1;
+    wait_copy();
+    lanes_accept_mode(CHECK_VECTOR);
+
+    // Run on past the limit, then judge every answer
+    repeat (SLOW_STREAM_ANSWER_LIMIT) @(negedge clk);
+    stop_feed(20000);
+    check_answer_limit(start, SLOW_STREAM_ANSWER_LIMIT);
+    u_apb.write(STATUS, 32'h2);
+    heap_base = case_base;
+    program_heap();
+  endtask
+
   // A fetch that fails without a read, behind 0 to 7 fetches whose replies are held. The held fetches keep
   // their miss table entries, so the failing fetch takes the entry after them, and FAIL must hold its handle,
   // not that of a held fetch.
@@ -1980,6 +2037,7 @@ module dar_tb;
       note_error("the L2 sent no error reply");
     end
     check_failure_among_replies(3);
+    check_answers_without_base();
     if (checked_state) begin
       run_check();
     end
@@ -2296,7 +2354,96 @@ module dar_tb;
     u_apb.check(LOOKUPS, 32'd0);
     u_apb.check(MISSES, 32'd0);
     run_phase(0);
+    check_reads_across_short_resets(4);
     check_reads_across_copies(4);
+  endtask
+
+  // MISSES reads, each right after a LOOKUPS read, under a core reset too short for the APB side to see. rst_n
+  // falls 3.2 ns before the pclk edge at which the APB side raises the read request and stays low for 5.3 ns,
+  // five or six clk edges. The core reset then covers the request's arrival on the clk side and ends about 6 ns
+  // after that pclk edge. Each round puts the fall of rst_n at another part of the clk period, and traffic
+  // between the rounds moves the counters again.
+  task automatic check_reads_across_short_resets(input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      if (round > 0) begin
+        run_phase(0);
+      end
+      read_across_short_reset(real'(round) / real'(rounds), real'(round + 1) / real'(rounds));
+    end
+  endtask
+
+  // The read must return MISSES from before the reset, the cleared count or pslverr, never the LOOKUPS value of
+  // the access before
+  task automatic read_across_short_reset(input real early, input real late);
+    logic [31:0] lookups;
+    logic [31:0] misses;
+    logic [31:0] value;
+    real         ahead;
+    bit          error;
+    longint      start;
+    wait_lanes_idle(3000);
+    start = cycle;
+    while (!u_l2.idle() && cycle - start < 1000) begin
+      @(negedge clk);
+    end
+
+    // Take two counts that differ
+    u_apb.read(MISSES, misses);
+    u_apb.read(LOOKUPS, lookups);
+    if (lookups == 0 || lookups == misses) begin
+      note_error($sformatf("LOOKUPS %0d and MISSES %0d cannot tell the two reads apart", lookups, misses));
+      return;
+    end
+
+    // Pulse rst_n across the first access edge of the MISSES read
+    wait_fall_phase(early, late, ahead);
+    $display("cycle %0d: short core reset under a MISSES read, rst_n falls %0.2f clk periods ahead of a clk edge",
+             cycle, ahead);
+    fork
+      begin
+        @(posedge pclk iff (apb_psel && !apb_penable && apb_paddr == MISSES));
+        #6.8;
+        rst_n = 1'b0;
+        u_l2.in_reset = 1'b1;
+        lanes_in_reset(1'b1);
+        #5.3;
+        release_core(1'b1);
+      end
+    join_none
+    u_apb.access_now(1'b0, MISSES, 32'd0, value, error);
+    if (error) begin
+      $display("cycle %0d: MISSES read under the short core reset: pslverr", cycle);
+    end else if (value == misses || value == 32'd0) begin
+      $display("cycle %0d: MISSES read under the short core reset: %0d, %0d before the reset", cycle, value,
+               misses);
+    end else begin
+      note_error($sformatf("MISSES read under a short core reset: %0d with no pslverr, expected %0d or 0, LOOKUPS %0d",
+                           value, misses, lookups));
+    end
+
+    // Check that the reset cleared the counters and kept the settings
+    repeat (4) @(posedge pclk);
+    u_apb.check(STATUS, 32'h4, 32'hF);
+    u_apb.check(LOOKUPS, 32'd0);
+    u_apb.check(MISSES, 32'd0);
+    u_apb.check(HEAP_LO, {heap_base[31:5], 5'd0});
+  endtask
+
+  // Wait for a falling pclk edge from which an access has rst_n fall, 11.8 ns later, between the given parts of
+  // a clk period ahead of a rising clk edge. The phase moves by about a third of a clk period every pclk cycle.
+  task automatic wait_fall_phase(input real early, input real late, output real ahead);
+    real period = real'(int'(period_ns * 1000.0)) / 1000.0;
+    real since;
+    int  edges = 0;
+    do begin
+      @(negedge pclk);
+      since = $realtime + 11.8 - clk_rise;
+      ahead = 1.0 - (since - period * $floor(since / period)) / period;
+      edges++;
+    end while ((ahead < early || ahead >= late) && edges < 64);
+    if (ahead < early || ahead >= late) begin
+      note_error($sformatf("no pclk edge in 64 puts the fall of rst_n %0.2f to %0.2f clk periods ahead", early, late));
+    end
   endtask
 
   // Descriptor check
