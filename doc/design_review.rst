@@ -554,8 +554,8 @@ the status names the run or check that shows it.
        signed off yet
    * - PW-2
      - A rebuilt top tree moves the block's clock latency ``T`` (461.7 / 283.2
-       ps in release 1.0, 468.1 / 287.6 ps in 1.1, 461.5 / 283.0 ps in the top
-       rebuilt on the repaired top RTL, ``runs/2026-12-24-top-repair.rst``),
+       ps in release 1.0, 468.1 / 287.6 ps in 1.1, 461.9 / 283.7 ps in the top
+       rebuilt on the repaired top RTL, ``runs/2026-12-25-reply-order.rst``),
        and the port budgets count from it. Frozen pins and outline alone do not keep the SoC's
        integration.
      - high

@@ -226,7 +226,7 @@ mean arrival at its registers.
    * - SS, 0.63 V, 100 °C
      - 365 ps ±10 ps
      - 320 ps ±10 ps
-     - 461.5 ps
+     - 461.9 ps
    * - TT
      - no target
      - no target
@@ -234,7 +234,7 @@ mean arrival at its registers.
    * - FF
      - 222 ps ±10 ps
      - 199 ps ±10 ps
-     - 283.0 ps
+     - 283.7 ps
 
 Only the SS targets are built by padding. The FF targets are those of the
 padded and routed trees. The typical corner has no target, because it serves
@@ -242,26 +242,27 @@ only the partitions' abstracts.
 
 ``T`` is the mean arrival at the top's own ``clk`` registers in the routed base
 top, from the flow's final report on extracted parasitics of the top built on
-the repaired top RTL (``runs/2026-12-24-top-repair.rst``), with the
-constraints' ``BUFx2`` driving the ``clk`` pin. The top's registers span 447.0
-to 475.4 ps at SS and 272.3 to 296.6 ps at FF. ``pclk`` has a tree of its own
-and is not balanced to ``clk``. Its registers stand at 92.7 ps at SS and
-54.5 ps at FF (89.3 to 95.4 ps and 50.8 to 57.3 ps). The final revision keeps
+the repaired top RTL (``runs/2026-12-25-reply-order.rst``), with the
+constraints' ``BUFx2`` driving the ``clk`` pin. The top's registers span 445.2
+to 479.4 ps at SS and 274.4 to 300.3 ps at FF. ``pclk`` has a tree of its own
+and is not balanced to ``clk``. Its registers stand at 97.9 ps at SS and
+58.6 ps at FF (90.0 to 101.5 ps and 50.3 to 62.5 ps). The final revision keeps
 the base top's trees, so it has the same ``T`` within the lanes' tolerance.
 
 The constraints count each port budget from the register nearest the mean
 arrival of every register that they see. Timed with the partitions flat
 (``make flat-timing``), that mean includes the partitions' registers, which
-stand at 481.4 to 492.3 ps at SS (the lanes' means) and 482.5 ps
-(``dar_desc``), so that the top's own registers are 27.0 ps early against the
-lanes' mean. The tree stage had estimated them at 491.6 ps; their routed clock
-wires came out faster. The register nearest the flat mean launched the inputs
-28.6 ps later than in the top's own timing, and the top's routed stage keeps
-40 ps of setup on every path from a data input at SS for that
-(``flow/tcl/eco_input_setup.tcl``).
+stand at 487.1 to 489.8 ps at SS (the lanes' means) and 482.7 ps
+(``dar_desc``), so that the top's own registers are 26.6 ps early against the
+lanes' mean. The tree stage estimates them at 491.8 ps, and their routed clock
+wires come out faster. The mean of every register, flat, is 485.4 ps at SS,
+so the register nearest it launches the inputs about 23 ps later than in the
+top's own timing, and the top's routed stage keeps 40 ps of setup on every path
+from a data input at SS for that (``flow/tcl/eco_input_setup.tcl``).
 
 The partitions' figures after routing, from the release 1.1 record and equal in
-the rebuild of ``runs/2026-12-24-top-repair.rst``: the base lane
+the rebuilds of ``runs/2026-12-24-top-repair.rst`` and
+``runs/2026-12-25-reply-order.rst``: the base lane
 366.0 / 217.8 ps and ``dar_desc`` 322.3 / 193.8 ps (SS / FF). The final lane
 stands at 367.9 / 222.9 ps, +1.9 / +5.1 ps from the base lane, inside the
 lanes' ±10 ps target at both corners. In release 1.0 the figures were 364.9 /

@@ -735,6 +735,39 @@ blank until a run reaches global or detailed routing.
      - 0
      - 2,215
      - ``2026-12-24-top-repair.rst``
+   * - 2026-12-25
+     - ``ce58c60``
+     - ``dar_top`` base, reply order and short core reset
+     - routed, with the input-path stage; SIGNOFF FAIL on ``levels`` only (``--record``)
+     - +5.7
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 2,218
+     - ``2026-12-25-reply-order.rst``
+   * - 2026-12-25
+     - ``ce58c60``
+     - ``dar_top`` final, drop-in on it
+     - routed (drop-in); SIGNOFF FAIL on ``levels`` only (``--record``)
+     - +5.7
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 2,218
+     - ``2026-12-25-reply-order.rst``
+   * - 2026-12-25
+     - ``ce58c60``
+     - ``dar_top`` checked, metal-only on it
+     - routed (metal only); SIGNOFF PASS (``--record``)
+     - +5.7
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 2,218
+     - ``2026-12-25-reply-order.rst``
 
 Bench and mutant runs are recorded in ``2026-12-20-bench.rst``, and the first
 synthesis of the final lane in ``2026-12-20-final-drop.rst``.

@@ -96,54 +96,54 @@ dar_top-base,bench_hit_window_end_ns,922
 dar_top-base,bench_hit_window_start_ns,537
 dar_top-base,bench_queued_table_fill_cycles,26
 dar_top-base,bench_table_fill_cycles,14
-dar_top-base,cell_area_um2,2215.21
+dar_top-base,cell_area_um2,2218.13
 dar_top-base,core_area_um2,72443.2
 dar_top-base,die_area_um2,73678.8
 dar_top-base,excepted_endpoints,624
 dar_top-base,exceptions,21
-dar_top-base,hold_slack_ns,0.005251
+dar_top-base,hold_slack_ns,0.003721
 dar_top-base,max_delays_ns,0.937
 dar_top-base,period_ns,0.937
-dar_top-base,power_mw,110.482
-dar_top-base,setup_slack_ns,0.007592
-dar_top-base,synth_cells,12556
-dar_top-base,timed_endpoints,15065
-dar_top-base,wire_length_um,138062
+dar_top-base,power_mw,110.541
+dar_top-base,setup_slack_ns,0.005692
+dar_top-base,synth_cells,12642
+dar_top-base,timed_endpoints,15077
+dar_top-base,wire_length_um,137042
 dar_top-checked,bench_hit_latency_cycles,9
 dar_top-checked,bench_hit_quads_per_lane_cycle,1
 dar_top-checked,bench_hit_window_end_ns,924
 dar_top-checked,bench_hit_window_start_ns,538
 dar_top-checked,bench_queued_table_fill_cycles,26
 dar_top-checked,bench_table_fill_cycles,14
-dar_top-checked,cell_area_um2,2215.21
+dar_top-checked,cell_area_um2,2218.13
 dar_top-checked,core_area_um2,72443.2
 dar_top-checked,die_area_um2,73678.8
 dar_top-checked,excepted_endpoints,624
 dar_top-checked,exceptions,19
-dar_top-checked,hold_slack_ns,0.005251
+dar_top-checked,hold_slack_ns,0.003797
 dar_top-checked,max_delays_ns,0.937
 dar_top-checked,period_ns,0.937
-dar_top-checked,power_mw,112.928
-dar_top-checked,setup_slack_ns,0.007593
-dar_top-checked,synth_cells,12318
-dar_top-checked,timed_endpoints,15257
-dar_top-checked,wire_length_um,138451
+dar_top-checked,power_mw,112.988
+dar_top-checked,setup_slack_ns,0.005692
+dar_top-checked,synth_cells,12634
+dar_top-checked,timed_endpoints,15269
+dar_top-checked,wire_length_um,137461
 dar_top-final,bench_hit_latency_cycles,8
 dar_top-final,bench_hit_quads_per_lane_cycle,1
 dar_top-final,bench_hit_window_end_ns,922
 dar_top-final,bench_hit_window_start_ns,537
 dar_top-final,bench_queued_table_fill_cycles,26
 dar_top-final,bench_table_fill_cycles,14
-dar_top-final,cell_area_um2,2215.21
+dar_top-final,cell_area_um2,2218.13
 dar_top-final,core_area_um2,72443.2
 dar_top-final,die_area_um2,73678.8
 dar_top-final,excepted_endpoints,624
 dar_top-final,exceptions,19
-dar_top-final,hold_slack_ns,0.005251
+dar_top-final,hold_slack_ns,0.003721
 dar_top-final,max_delays_ns,0.937
 dar_top-final,period_ns,0.937
-dar_top-final,power_mw,112.919
-dar_top-final,setup_slack_ns,0.007593
-dar_top-final,synth_cells,12556
-dar_top-final,timed_endpoints,15257
-dar_top-final,wire_length_um,138062
+dar_top-final,power_mw,112.978
+dar_top-final,setup_slack_ns,0.005692
+dar_top-final,synth_cells,12642
+dar_top-final,timed_endpoints,15269
+dar_top-final,wire_length_um,137042
