@@ -86,6 +86,38 @@ Where the ``pclk`` edge falls decides which of the three allowed outcomes
 comes out, so the phase checks the port outcome, and the assertion in
 ``dar_top_cdc`` checks that ``read_data`` loads once a request.
 
+After the mend the two runs pass in every state (``tb/run_bench.sh`` with
+``--final``, ``--checked`` and ``--lowpower``), and all twelve runs pass in the
+base revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Longest answer of the ``l2`` phase (limit 840)
+     - The four ``apb`` rounds
+   * - base
+     - 612 cycles
+     - ``pslverr``, 0, 0, 0
+   * - final, checked, lowpower
+     - 646 cycles
+     - ``pslverr``, 0, 0, 0
+
+Before the mend the ``checked`` state failed both phases as well (``lane 0
+handle 3c64b4 accepted at cycle 7555 answered after 8988 cycles, limit 840``,
+and the LOOKUPS value in three ``apb`` rounds). Weaknesses of the two phases:
+
+- In the first ``apb`` round ``rst_n`` falls 0.12 to 0.16 ``clk`` periods ahead
+  of a ``clk`` edge, the APB side sees the core reset and answers ``pslverr``
+  before and after the mend, so that round cannot fail. Only rounds at 0.45 to
+  0.99 periods caught the stale value, and the sweep assumes the bench's clocks
+  (0.937 ns and 10 ns).
+- The ``l2`` limit assumes few lookup retries, which the specification does not
+  bound. On the RTL before the mend the lane's 3000-cycle stall check fires
+  before the limit check.
+- Each state runs one fixed random sequence, so the margin to the limit rests
+  on one sample.
+
 The sign-off runs' mutant draws included ``read_ack`` held at 1 after its
 set (caught by ``latency``) and ``fail_id[1]`` stuck at 0 in the error
 report's select (caught by ``apb``). No mutant of ``fail_last_id`` or
@@ -178,11 +210,11 @@ previous rebuild (section *Layout*):
      - Worst setup (SS)
      - Worst hold (FF)
    * - ``dar_top`` base
-     - SIGNOFF FAIL, ``--record`` (28 passed; ``levels`` failed, the partitions' runs predate this RTL; run again, see below)
+     - SIGNOFF FAIL, ``--record``, 28 passed, ``levels`` failed (first run); ``power``, ``ir`` and ``levels`` failed (second run)
      - +5.7 ps, ``u_miss.request_handle[3][15]`` to ``u_miss.younger[1][7]``
      - +3.7 ps, func and shift, ``axi_rid[2]`` to ``u_axi.r_main_id[2]``
    * - ``dar_top`` final
-     - SIGNOFF FAIL, ``--record`` (29 passed; ``levels`` failed, the partitions' runs predate this RTL; run again, see below)
+     - SIGNOFF FAIL, ``--record``, 29 passed, ``levels`` failed (first run); ``power``, ``ir`` and ``levels`` failed (second run)
      - +5.7 ps, the same path
      - +3.7 ps, func and shift, the same path
    * - ``dar_top`` checked
@@ -202,7 +234,19 @@ previous rebuild predate the mend. The checked top's ``levels`` passed 2 of 2.
 ``dar_lane`` base, ``dar_lane`` final and ``dar_desc`` were run again with
 ``--record`` on ``ce58c60``, on their unchanged databases, and the base and
 final tops were run again beside them, so that their ``levels`` check, which
-comes last, reads the new partition reports.
+comes last, would read the new partition reports. The partitions passed:
+``dar_lane`` base 28 passed, ``dar_lane`` final 29 and ``dar_desc`` 28, with the
+same figures in ``runs/signoff.csv`` as before. The tops' second runs passed
+every other check again, but ``power`` (at 1,977 s) read the partitions'
+reports while their runs were still writing them, and that error stood for
+``ir`` and ``levels`` too::
+
+    ERROR power        0 of 1 items passed, 1977 s
+            error run: macro.report: there is no file build/signoff/dar_lane-base/report.json
+
+So neither top has one whole passing run on this RTL. The next run of each must
+start after the partitions' runs have ended. Their ``runs/signoff.csv`` rows
+are those of the first runs, since the second runs measured no power.
 
 Own checks on the same databases (``make`` targets, one after another; logs in
 ``build/signoff``):

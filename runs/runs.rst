@@ -738,7 +738,7 @@ blank until a run reaches global or detailed routing.
    * - 2026-12-25
      - ``ce58c60``
      - ``dar_top`` base, reply order and short core reset
-     - routed, with the input-path stage; SIGNOFF FAIL on ``levels`` only (``--record``)
+     - routed, with the input-path stage; not signed off: two runs, each failed only on the partitions' reports
      - +5.7
      - 0
      - +3.7
@@ -749,7 +749,7 @@ blank until a run reaches global or detailed routing.
    * - 2026-12-25
      - ``ce58c60``
      - ``dar_top`` final, drop-in on it
-     - routed (drop-in); SIGNOFF FAIL on ``levels`` only (``--record``)
+     - routed (drop-in); not signed off: two runs, each failed only on the partitions' reports
      - +5.7
      - 0
      - +3.7
