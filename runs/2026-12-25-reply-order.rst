@@ -198,55 +198,90 @@ for the reason in *Sign-off*. The tops were built with their partitions' views n
 Sign-off
 ~~~~~~~~
 
-Each top ran ``signoff run CONFIG -j 4 --record`` on ``ce58c60`` in this build
-folder, side by side, on the databases above, with the partitions' runs of the
-previous rebuild (section *Layout*):
+Each configuration ran ``signoff run CONFIG -j 4 --record`` in this build
+folder, on the databases above, with the partitions' databases of the previous
+rebuild (section *Layout*). The runs that stand:
 
 .. list-table::
    :header-rows: 1
 
    * - Configuration
+     - Commit
      - Verdict
      - Worst setup (SS)
      - Worst hold (FF)
+   * - ``dar_lane`` base
+     - ``ce58c60``
+     - SIGNOFF PASS, ``--record`` (28 passed)
+     - +5.1 ps
+     - +4.8 ps
+   * - ``dar_lane`` final
+     - ``ce58c60``
+     - SIGNOFF PASS, ``--record`` (29 passed)
+     - +3.5 ps
+     - +5.7 ps
+   * - ``dar_desc``
+     - ``ce58c60``
+     - SIGNOFF PASS, ``--record`` (28 passed)
+     - +7.0 ps
+     - +6.2 ps
    * - ``dar_top`` base
-     - SIGNOFF FAIL, ``--record``, 28 passed, ``levels`` failed (first run); ``power``, ``ir`` and ``levels`` failed (second run)
+     - ``2bd94d0``
+     - SIGNOFF PASS, ``--record`` (29 passed)
      - +5.7 ps, ``u_miss.request_handle[3][15]`` to ``u_miss.younger[1][7]``
      - +3.7 ps, func and shift, ``axi_rid[2]`` to ``u_axi.r_main_id[2]``
    * - ``dar_top`` final
-     - SIGNOFF FAIL, ``--record``, 29 passed, ``levels`` failed (first run); ``power``, ``ir`` and ``levels`` failed (second run)
+     - ``2bd94d0``
+     - SIGNOFF PASS, ``--record`` (30 passed; ``[frozen]`` 18 of 18)
      - +5.7 ps, the same path
      - +3.7 ps, func and shift, the same path
    * - ``dar_top`` checked
+     - ``2bd94d0``
      - SIGNOFF PASS, ``--record`` (30 passed; ``[frozen]`` 4 of 4, DRC and LVS included)
      - +5.7 ps, the same path
      - +3.8 ps, func and shift, the same path
 
-The base and final tops' runs failed only ``levels`` (0 of 2 and 1 of 2
-items):
+``2bd94d0`` changes only documents and run records against ``ce58c60``. The
+tops reached these runs in four rounds:
 
-    fail dar_lane: build/signoff/dar_lane-base/report.json says PASS, but changed since: rtl/dar_top_axi.sv, rtl/dar_top_cdc.sv
-    fail dar_desc: build/signoff/dar_desc/report.json says PASS, but changed since: rtl/dar_top_axi.sv, rtl/dar_top_cdc.sv
+1. The first runs of the three tops, on ``ce58c60``, passed every check in the
+   checked state. The base and final tops failed only ``levels``::
 
-The partitions' bench is the top-level testbench, which simulates the whole
-block, so a partition's sign-off reads the top's RTL too, and the runs of the
-previous rebuild predate the mend. The checked top's ``levels`` passed 2 of 2.
-``dar_lane`` base, ``dar_lane`` final and ``dar_desc`` were run again with
-``--record`` on ``ce58c60``, on their unchanged databases, and the base and
-final tops were run again beside them, so that their ``levels`` check, which
-comes last, would read the new partition reports. The partitions passed:
-``dar_lane`` base 28 passed, ``dar_lane`` final 29 and ``dar_desc`` 28, with the
-same figures in ``runs/signoff.csv`` as before. The tops' second runs passed
-every other check again, but ``power`` (at 1,977 s) read the partitions'
-reports while their runs were still writing them, and that error stood for
-``ir`` and ``levels`` too::
+       fail dar_lane: build/signoff/dar_lane-base/report.json says PASS, but changed since: rtl/dar_top_axi.sv, rtl/dar_top_cdc.sv
+       fail dar_desc: build/signoff/dar_desc/report.json says PASS, but changed since: rtl/dar_top_axi.sv, rtl/dar_top_cdc.sv
 
-    ERROR power        0 of 1 items passed, 1977 s
-            error run: macro.report: there is no file build/signoff/dar_lane-base/report.json
+   The partitions' bench is the top-level testbench, which simulates the whole
+   block, so a partition's sign-off reads the top's RTL too, and the runs of
+   the previous rebuild predate the mend. ``dar_lane`` base, ``dar_lane`` final
+   and ``dar_desc`` were therefore run again on ``ce58c60``, on their unchanged
+   databases (the figures of the table above, as before).
+2. The base and final tops ran again beside those runs, and passed every check
+   but ``power``, ``ir`` and ``levels``, which read the partitions' reports
+   while their runs were still writing them (``error run: macro.report: there
+   is no file build/signoff/dar_lane-base/report.json``).
+3. After the partitions' runs had ended, the three tops ran again on
+   ``2bd94d0``, side by side. The final and checked tops passed. The base top
+   failed ``levels`` alone, 1 of 2 items (``fail dar_lane: no run of its own
+   has judged this GDS``). The base lane's own run had read the flow's GDS of
+   the lane's second routing (section *Layout*), but the copy of the lane's
+   GDS that the top names and merges, ``build/dar_lane-base/final.gds``, was
+   still that of the first routing, since the build was kept up to date by
+   dates (``make -o``). The two differ only in the dates of the library and
+   cell records. For the same reason that run's ``power`` counted the lanes only
+   by what their Liberty states (58.7 mW for the top, against 110.5 mW in the
+   first round).
+4. The copy was made again from the lane's GDS, and the base top's GDS merged
+   again from its unchanged DEF (``do-gds``): the new top GDS has the same
+   SHA-1 over every record but the dates as the one before (9,724,341
+   records). The lane's views, written again from its second routing one
+   corner a session, were byte for byte those that the top was built with. The
+   base top then ran again alone and passed (29 passed, ``levels`` 2 of 2), with
+   each lane counted at its own run's 12.97 mW (110.5 mW for the top, as in
+   round 1).
 
-So neither top has one whole passing run on this RTL. The next run of each must
-start after the partitions' runs have ended. Their ``runs/signoff.csv`` rows
-are those of the first runs, since the second runs measured no power.
+Mutant survivors in the tops' runs of rounds 3 and 4: ``reply_ready`` of
+``dar_desc``, the swizzle-3 compare and ``u_apb.copy_start``, the same three as
+in round 1.
 
 Own checks on the same databases (``make`` targets, one after another; logs in
 ``build/signoff``):

@@ -738,7 +738,7 @@ blank until a run reaches global or detailed routing.
    * - 2026-12-25
      - ``ce58c60``
      - ``dar_top`` base, reply order and short core reset
-     - routed, with the input-path stage; not signed off: two runs, each failed only on the partitions' reports
+     - routed, with the input-path stage; SIGNOFF PASS (``--record`` on ``2bd94d0``, fourth run)
      - +5.7
      - 0
      - +3.7
@@ -749,7 +749,7 @@ blank until a run reaches global or detailed routing.
    * - 2026-12-25
      - ``ce58c60``
      - ``dar_top`` final, drop-in on it
-     - routed (drop-in); not signed off: two runs, each failed only on the partitions' reports
+     - routed (drop-in); SIGNOFF PASS (``--record`` on ``2bd94d0``, third run)
      - +5.7
      - 0
      - +3.7
@@ -760,7 +760,7 @@ blank until a run reaches global or detailed routing.
    * - 2026-12-25
      - ``ce58c60``
      - ``dar_top`` checked, metal-only on it
-     - routed (metal only); SIGNOFF PASS (``--record``)
+     - routed (metal only); SIGNOFF PASS (``--record``, again on ``2bd94d0``)
      - +5.7
      - 0
      - +3.8
